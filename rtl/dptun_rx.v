@@ -120,6 +120,7 @@ module dptun_rx #(
 
   // configuration from the register block
   wire         cfg_open;
+  wire         cfg_rx_en;
   wire [7:0]   cfg_hop_id;
   wire [3:0]   cfg_stream_en;
   wire [7:0]   cfg_gap_limit;
@@ -252,7 +253,7 @@ module dptun_rx #(
     .in_sop        (lane0_sop),
     .in_eop        (lane0_eop),
     .in_data       (lane0_data),
-    .cfg_open      (cfg_open),
+    .cfg_open      (cfg_rx_en),
     .cfg_hop_id    (cfg_hop_id),
     .cfg_stream_en (cfg_stream_en),
     .cfg_gap_limit (cfg_gap_limit),
@@ -322,7 +323,7 @@ module dptun_rx #(
     .in_sop        (lane1_sop),
     .in_eop        (lane1_eop),
     .in_data       (lane1_data),
-    .cfg_open      (cfg_open),
+    .cfg_open      (cfg_rx_en),
     .cfg_hop_id    (cfg_hop_id),
     .cfg_stream_en (cfg_stream_en),
     .cfg_gap_limit (cfg_gap_limit),
@@ -392,7 +393,7 @@ module dptun_rx #(
     .in_sop        (lane2_sop),
     .in_eop        (lane2_eop),
     .in_data       (lane2_data),
-    .cfg_open      (cfg_open),
+    .cfg_open      (cfg_rx_en),
     .cfg_hop_id    (cfg_hop_id),
     .cfg_stream_en (cfg_stream_en),
     .cfg_gap_limit (cfg_gap_limit),
@@ -718,6 +719,7 @@ module dptun_rx #(
   wire [4*2-1:0]   aud_out_pair;
   wire [4*9-1:0]   aud_level;
   wire [4*40-1:0]  aud_freq;
+  wire [3:0]       aud_running;
   wire [3:0]       ev_underflow;
   wire [3:0]       ev_overflow;
 
@@ -1088,9 +1090,6 @@ module dptun_rx #(
 
   // registers, crossings and counters
   wire        bist_start_req;
-  wire        bist_running;
-  wire        bist_done;
-  wire        bist_fail_any;
   wire [17:0] bist_result;
 
   ahb_regs u_regs (
@@ -1114,6 +1113,7 @@ module dptun_rx #(
     .hrst_in_core     (hrst_in_core),
     .test_en          (test_en),
     .cfg_open         (cfg_open),
+    .cfg_rx_en        (cfg_rx_en),
     .cfg_hop_id       (cfg_hop_id),
     .cfg_stream_en    (cfg_stream_en),
     .cfg_gap_limit    (cfg_gap_limit),
@@ -1138,10 +1138,11 @@ module dptun_rx #(
     .ev_overflow      (ev_overflow),
     .aud_level        (aud_level),
     .aud_freq         (aud_freq),
+    .aud_running      (aud_running),
     .bist_start_req   (bist_start_req),
-    .bist_running     (bist_running),
-    .bist_done        (bist_done),
-    .bist_fail_any    (bist_fail_any),
+    .bist_running     (bist_active),
+    .bist_done        (mbist_done),
+    .bist_fail_any    (mbist_fail),
     .bist_result      (bist_result)
   );
 
@@ -1160,9 +1161,6 @@ module dptun_rx #(
     .bist_data      (bist_data),
     .bist_cmp       (bist_cmp),
     .bist_fail      (bist_fail),
-    .running        (bist_running),
-    .done           (bist_done),
-    .fail_any       (bist_fail_any),
     .result         (bist_result),
     .mbist_done     (mbist_done),
     .mbist_fail     (mbist_fail)
