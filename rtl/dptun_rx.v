@@ -752,6 +752,7 @@ module dptun_rx #(
     .o_pair          (aud_out_pair),
     .level           (aud_level),
     .freq            (aud_freq),
+    .running         (aud_running),
     .ev_underflow    (ev_underflow),
     .ev_overflow     (ev_overflow)
   );
