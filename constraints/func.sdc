@@ -1,0 +1,4 @@
+# dptun_rx functional mode
+
+set sdc_mode func
+source constraints/common.sdc

@@ -1,0 +1,4 @@
+# dptun_rx scan shift mode
+
+set sdc_mode shift
+source constraints/common.sdc

@@ -1,0 +1,544 @@
+Interface specification
+=======================
+
+dptun_rx receives one DisplayPort tunnel from the three receive lanes of an
+asymmetric USB4 link. It restores tunnel order across the lanes, removes the
+tunnel headers and delivers the main stream, the secondary data packets (SDPs)
+and the recovered audio of up to four MST streams to the hub fabric. This page
+specifies what you see at the ports and registers, fully enough to verify the
+block from. The internal structure is in the plan.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 72
+
+   * - Port
+     - Kind
+     - Behaviour
+   * - ``clk_core``
+     - clock
+     - 1.25 GHz (0.8 ns). Every lane, stream, audio and SDP port is
+       synchronous to its rising edge.
+   * - ``hclk``
+     - clock
+     - 400 MHz (2.5 ns), asynchronous to ``clk_core``. The AHB port is
+       synchronous to its rising edge.
+   * - ``rst_core_n``
+     - reset, low
+     - Asserted asynchronously, released inside the block through a
+       two-flop synchronizer on ``clk_core``. Resets the whole core domain.
+   * - ``hresetn``
+     - reset, low
+     - Released synchronously to ``hclk`` by the system, as AMBA requires.
+       Used directly, with an input budget like the AHB inputs. Resets the
+       register bank.
+
+In the ``shift`` test mode both clocks come from one tester source at 10 ns.
+
+Ports
+-----
+
+West edge, north to south in this order, on M4 and M6:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 8 8 58
+
+   * - Port
+     - Dir
+     - Width
+     - Meaning
+   * - ``laneN_valid`` (N = 0, 1, 2)
+     - in
+     - 1
+     - Lane word valid. There is no ready: the block accepts every word.
+   * - ``laneN_sop``, ``laneN_eop``
+     - in
+     - 1
+     - First and last word of a tunnel packet.
+   * - ``laneN_data``
+     - in
+     - 32
+     - Lane word. Byte 0 is bits 7:0.
+   * - ``strm_valid``, ``strm_ready``
+     - out, in
+     - 1
+     - Stream egress handshake. A word moves when both are high.
+   * - ``strm_data``
+     - out
+     - 128
+     - Video payload, byte 0 in bits 7:0.
+   * - ``strm_be``
+     - out
+     - 16
+     - Byte enables. All ones except on the last word of a packet.
+   * - ``strm_sop``, ``strm_eop``
+     - out
+     - 1
+     - First and last word of a video packet.
+   * - ``strm_id``
+     - out
+     - 2
+     - MST stream of the packet.
+   * - ``audS_valid``, ``audS_ready`` (S = 0 to 3)
+     - out, in
+     - 1
+     - Audio egress handshake of stream S.
+   * - ``audS_data``
+     - out
+     - 64
+     - One channel pair: bits 31:0 channel 2p, bits 63:32 channel 2p+1.
+   * - ``audS_pair``
+     - out
+     - 2
+     - The pair number p (0 to 3). A frame leaves as pairs 0, 1, 2, 3.
+   * - ``sdp_valid``, ``sdp_ready``
+     - out, in
+     - 1
+     - SDP egress handshake.
+   * - ``sdp_data``
+     - out
+     - 64
+     - Header beat or data beat.
+   * - ``sdp_sop``, ``sdp_eop``
+     - out
+     - 1
+     - Header beat, and last data beat.
+   * - ``sdp_id``
+     - out
+     - 2
+     - MST stream of the SDP.
+
+North edge:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 8 8 58
+
+   * - Port
+     - Dir
+     - Width
+     - Meaning
+   * - ``hsel``, ``haddr``, ``htrans``, ``hwrite``, ``hsize``, ``hburst``,
+       ``hprot``, ``hwdata``, ``hready``
+     - in
+     - 1, 12, 2, 1, 3, 3, 4, 32, 1
+     - AHB-Lite slave inputs. ``hburst`` and ``hprot`` are not used.
+   * - ``hreadyout``, ``hrdata``, ``hresp``
+     - out
+     - 1, 32, 1
+     - AHB-Lite slave outputs. ``hresp`` is always OKAY (0).
+   * - ``clk_core``, ``rst_core_n``, ``hclk``, ``hresetn``
+     - in
+     - 1
+     - Clocks and resets.
+   * - ``test_mode``, ``scan_en``
+     - in
+     - 1
+     - Scan test controls. Both are 0 in functional use.
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 16
+     - Scan chain ends, one pair per chain.
+   * - ``mbist_en``, ``mbist_start``
+     - in
+     - 1
+     - Memory BIST mode and start (asynchronous, synchronized inside).
+   * - ``mbist_done``, ``mbist_fail``
+     - out
+     - 1
+     - BIST pass finished, and any macro failed.
+
+Port timing budgets, counted from the mean clock arrival at the port
+registers: lane inputs 360 ps; stream egress 320 ps; audio egress 400 ps; SDP
+egress 440 ps; AHB 1.0 ns in and out. Each egress ready has the budget of its
+interface's outputs. Lane inputs go straight into flops and every output comes
+straight from a flop.
+
+Tunnel packets
+--------------
+
+A tunnel packet on a lane is two header words followed by the payload,
+``ceil(length / 4)`` words. ``laneN_sop`` marks the first header word and
+``laneN_eop`` the last payload word. ``laneN_valid`` may drop inside a packet.
+Unused bytes of the last word are ignored.
+
+Transport header (word 0):
+
+========= =========== ====================================================
+Bits      Field       Rule
+========= =========== ====================================================
+31:24     hop_id      Must equal HOPID.
+23:16     length      Payload bytes, sub-header included, 1 to 252.
+15:12     pdf         Must be 1 (DisplayPort tunnel).
+11:8      reserved    Must be 0.
+7:0       hec         CRC-8 over bits 31:8.
+========= =========== ====================================================
+
+The HEC uses the polynomial x^8 + x^2 + x + 1, initial value 0, no final
+inversion, over bytes 31:24, 23:16 and 15:8 in that order, most significant
+bit first.
+
+DP tunnel header (word 1):
+
+========= =========== ====================================================
+Bits      Field       Rule
+========= =========== ====================================================
+31:24     seq         Tunnel sequence number, modulo 256.
+23:22     type        0 video, 1 SDP, 2 audio, 3 audio timestamp.
+21:20     stream      MST stream. Must be enabled in STREAM_EN.
+19:0      reserved    Must be 0.
+========= =========== ====================================================
+
+The length must be legal for the type:
+
+========== ============================================================
+Type       Legal length in bytes
+========== ============================================================
+video      1 to 252
+SDP        16, 24, 32 or 40 (an 8-byte sub-header and 8, 16, 24 or 32
+           data bytes)
+audio      4 + 32 n, n = 1 to 7 (a 4-byte sub-header and n frames)
+timestamp  8
+========== ============================================================
+
+SDP sub-header, payload bytes 0 to 7: bytes 0 to 3 are HB0 to HB3. Byte 4 is
+PB, whose bit i (i = 0 to 3) is the even parity of HBi, with bits 7:4 zero.
+Byte 5 is FRAG: bits 1:0 give the fragment's offset within the SDP's 32 data
+bytes in units of 8 bytes, and bit 7 is set on the last fragment. Bytes 6 and
+7 are zero. An SDP carries 32 data bytes in one to four fragments, which are
+tunnel packets of one stream in sequence order.
+
+Audio sub-header, payload bytes 0 to 3: byte 0 is the frame count n, which
+must equal (length - 4) / 32, and bytes 1 to 3 are zero. Each frame holds
+eight channels of 32 bits, channel c in frame bytes 4c to 4c + 3.
+
+Timestamp payload: bytes 0 to 3 are Maud, the source's cumulative frame count
+of the stream, and bytes 4 to 7 are Naud, the source's cumulative time in
+core cycles, both little-endian and modulo 2^32.
+
+Lane reception
+--------------
+
+A packet whose headers pass every check is accepted when its lane has a free
+descriptor and ``ceil(length / 16)`` free words of reorder memory. It is
+otherwise dropped whole and counted in LANEn_DROP. A packet that fails a
+header check is dropped whole and counted in LANEn_HDR_ERR.
+
+An accepted packet is always completed to its declared length. An early
+eop, a new sop, or a valid gap longer than GAP_LIMIT cycles closes it with
+zero pad bytes, marks it as errored and counts it in LANEn_TRUNC. Words past
+the declared length are dropped, and the packet is counted once in
+LANE_OVERLEN. A new sop that closes a packet starts the next one.
+
+Each lane has REORDER_DEPTH + 24 descriptors (40 at the planned depth of 16)
+and 128 words of 16 bytes. The 24 fixed descriptors hold a 252-byte packet on
+one lane against one-word packets every three cycles on the other two, at
+zero skew. REORDER_DEPTH sets the lane skew that the block absorbs.
+
+Words that belong to no accepted or dropped packet are discarded and counted
+in LANEn_DISCARD, one count per word. That includes every word that arrives
+while the configuration image is not loaded (CFG_STATUS.cfg_open = 0) or
+CTRL.rx_en = 0. Reception starts at the first sop after cfg_open rises.
+
+Order of delivery
+-----------------
+
+The block delivers packets in tunnel sequence order across the three lanes,
+comparing sequence numbers modulo 256 with a window of half the space
+(a is earlier than b when (b - a) mod 256 is 1 to 127). It keeps the next
+expected number E.
+
+- A packet whose number is E is delivered next, cut-through, from whichever
+  lane holds it.
+- A packet earlier than E (late or repeated) is discarded and counted in
+  MERGE_LATE.
+- When no lane holds E, and either every lane holds a packet or SKEW_TIMEOUT
+  cycles have passed without one, E jumps to the earliest number that the
+  lanes hold. The numbers passed over are added to MERGE_SKIP.
+- After ``rst_core_n``, E is set to the earliest number held once every lane
+  holds a packet or the skew timeout has passed since the first packet
+  arrived. Lane skew at start-up therefore loses no packet.
+
+Errored packets (truncated, padded) are delivered like others. Their pad bytes
+are zero.
+
+Stream egress
+-------------
+
+Each video packet leaves as ``ceil(length / 16)`` words of 16 bytes, payload
+byte i in word i / 16 at byte i mod 16. ``strm_be`` is all ones except on the
+last word, where it covers bytes 0 to ((length - 1) mod 16). ``strm_sop`` and
+``strm_eop`` mark the first and last words and ``strm_id`` gives the stream.
+The port moves one word per cycle while ``strm_ready`` is high. ``strm_valid``
+and the other outputs are held while ``strm_ready`` is low.
+
+Latency: for a packet delivered in order with ``strm_ready`` high, the first
+word leaves at most 16 cycles after the lane word that completes its first 16
+payload bytes.
+
+SDP egress
+----------
+
+Stored SDPs leave round-robin over the streams that hold one. Each SDP is five
+beats:
+
+====== ======================================================== ====== ======
+Beat   ``sdp_data``                                             sop    eop
+====== ======================================================== ====== ======
+0      bits 31:0 HB0 to HB3 (HB0 in 7:0), bits 39:32 PB          1      0
+       regenerated, bits 63:40 zero
+1 to 4 data bytes 8(k-1) to 8k-1 for beat k, byte 0 in bits 7:0  0      1 on 4
+====== ======================================================== ====== ======
+
+``sdp_id`` gives the stream on every beat. An SDP leaves in five consecutive
+cycles while ``sdp_ready`` is high.
+
+An SDP is stored only when all 32 data bytes have arrived in fragments with
+consecutive offsets, the last one flagged, every PB correct and no fragment
+errored. A PB mismatch drops the SDP and counts SDP_ERR.parity. A fragment out
+of order, a missing last flag, a new offset-0 fragment over an incomplete SDP,
+or an errored packet drops the SDP and counts SDP_ERR.fragment. Each stream
+stores up to 32 SDPs. An SDP that arrives while its stream's store is full is
+dropped and counted in SDP_ERR.full. A nearly full SDP write queue holds back
+the tunnel data behind it, as ``strm_ready`` does, so no SDP is lost there.
+
+Audio egress
+------------
+
+Each audio stream has a jitter buffer of 256 frames. Frames of an errored
+packet are not written. A frame that arrives at a full buffer is discarded
+and counted in AUDs_ERR.overflow.
+
+A 40-bit NCO per stream adds its frequency word to its accumulator every core
+cycle. Each carry paces one frame out, as four beats (pairs 0 to 3). The frame
+rate is therefore F x 1.25 GHz / 2^40 for a word F. A pace that arrives while
+the previous frame is still waiting for ``audS_ready`` is kept and served
+next.
+
+Output starts once the buffer holds AUD_START frames, and the level then stays
+near AUD_START while the loop is locked. A pace that finds the buffer empty is
+an underflow: the stream stops, counts AUDs_ERR.underflow, and restarts when
+the level reaches AUD_START again. While stopped, ``audS_valid`` stays low.
+
+The digital PLL of each stream steers F from the Maud and Naud deltas of
+successive timestamps, against the NCO's own count over the same interval,
+plus a small term from the buffer level's deviation from AUD_START. Its
+equations and gains are in the plan. FREQ_INIT gives the starting word; the
+loop takes it over at the second timestamp. AUDs_FREQ reads the current word.
+
+Registers
+---------
+
+The AHB-Lite slave answers word accesses (``hsize`` = 2) at the offsets
+below. Other sizes and unmapped offsets read 0 and ignore writes, with OKAY.
+IDLE and BUSY transfers get a zero-wait OKAY. Reads return the addressed
+register in the data phase with no wait state, except in one case: when a
+read's address phase coincides with the data phase of a write to the same
+register, the slave inserts one wait state and returns the written value.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 18 8 62
+
+   * - Offset
+     - Name
+     - Access
+     - Fields (reset value)
+   * - 0x000
+     - ID
+     - RO
+     - 0x44545258
+   * - 0x004
+     - CTRL
+     - RW
+     - [0] rx_en (1): lanes accept packets
+   * - 0x008
+     - HOPID
+     - RW
+     - [7:0] hop_id (0x00)
+   * - 0x00C
+     - STREAM_EN
+     - RW
+     - [3:0] streams accepted (0xF)
+   * - 0x010
+     - GAP_LIMIT
+     - RW
+     - [7:0] valid gap that closes a packet, in cycles (16)
+   * - 0x014
+     - SKEW_TIMEOUT
+     - RW
+     - [15:0] merge skew timeout, in core cycles (256)
+   * - 0x018
+     - AUD_START
+     - RW
+     - [8:0] jitter buffer start level, in frames (128)
+   * - 0x01C
+     - DPLL_GAIN
+     - RW
+     - [4:0] kp_shift (4), [12:8] ki_shift (8), [20:16] kl_shift (12)
+   * - 0x020 + 4s
+     - FREQ_INITs
+     - RW
+     - [31:0] starting NCO word of stream s, bits 31:0 (0)
+   * - 0x030
+     - CFG_STATUS
+     - RO
+     - [0] cfg_open: the image is loaded in the core; [1] an image transfer
+       is pending
+   * - 0x034
+     - BIST_CTRL
+     - WO
+     - [0] write 1 to start a BIST pass; reads 0
+   * - 0x038
+     - BIST_STATUS
+     - RO
+     - [0] done, [1] fail (any macro), [2] running
+   * - 0x03C
+     - BIST_RESULT
+     - RO
+     - [17:0] fail per macro, in the order of the macro table below
+   * - 0x040 + 16n
+     - LANEn_HDR_ERR
+     - RO
+     - [15:0] packets with a header fault, lane n
+   * - 0x044 + 16n
+     - LANEn_DROP
+     - RO
+     - [15:0] good packets without descriptor or memory space
+   * - 0x048 + 16n
+     - LANEn_DISCARD
+     - RO
+     - [15:0] words outside any packet
+   * - 0x04C + 16n
+     - LANEn_TRUNC
+     - RO
+     - [15:0] packets closed short
+   * - 0x070
+     - LANE_OVERLEN
+     - RO
+     - [7:0] lane 0, [15:8] lane 1, [23:16] lane 2: packets with words past
+       their length
+   * - 0x074
+     - MERGE_LATE
+     - RO
+     - [15:0] late or repeated packets discarded
+   * - 0x078
+     - MERGE_SKIP
+     - RO
+     - [15:0] sequence numbers passed over
+   * - 0x07C
+     - SDP_ERR
+     - RO
+     - [7:0] parity, [15:8] fragment, [23:16] full
+   * - 0x080 + 4s
+     - AUDs_ERR
+     - RO
+     - [7:0] underflows, [15:8] overflows
+   * - 0x090 + 4s
+     - AUDs_LEVEL
+     - RO
+     - [8:0] jitter buffer level, [31] output running
+   * - 0x0A0 + 8s
+     - AUDs_FREQ_LO
+     - RO
+     - [31:0] NCO word bits 31:0
+   * - 0x0A4 + 8s
+     - AUDs_FREQ_HI
+     - RO
+     - [7:0] NCO word bits 39:32
+
+The configuration registers (0x004 to 0x02C) form the configuration image.
+The block sends the whole image to the core after every write and after
+either reset, and the core applies it as one. The counters and status
+registers are kept in the core and read through a snapshot that is never
+older than 64 ``hclk`` cycles, and always whole. Counters wrap and clear on
+``rst_core_n``.
+
+BIST_RESULT bit order:
+
+======= =================================================================
+Bits    Macro
+======= =================================================================
+0 to 5  reorder memories: lane 0 low, lane 0 high, lane 1 low, lane 1 high,
+        lane 2 low, lane 2 high
+6 to 13 jitter memories: stream 0 A, stream 0 B, and so on to stream 3 B
+14 to 17 SDP stores of streams 0 to 3
+======= =================================================================
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Event
+     - What is reset
+     - First transfer accepted afterwards
+   * - ``rst_core_n`` alone
+     - The whole core: lanes, reorder state and memories' contents (lost),
+       SDP stores, jitter buffers, DPLLs, counters. The register bank keeps
+       its values and sends its image again.
+     - Lane words are discarded and counted from the first core cycle after
+       release until the image is loaded; reception starts at the next sop.
+       Every egress valid is low from the assertion until new data is
+       delivered.
+   * - ``hresetn`` alone
+     - The register bank returns to its reset values. The core keeps its
+       data path and counters, and closes its lanes to new packets until the
+       reset-value image has been loaded. Packets already accepted complete.
+     - The AHB slave accepts an address phase in the first ``hclk`` cycle
+       after ``hresetn`` rises. Lanes as above, from the next sop after the
+       image is loaded.
+
+Collisions on one resource
+--------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Requests that meet
+     - Outcome
+   * - Write and read of one reorder memory address
+     - Never in the same cycle: a word is read only after its write has
+       reached the array. The macro model returns the old word if it
+       happens.
+   * - Jitter buffer write and paced read of one stream
+     - The write goes first; the read follows in the next cycle. Neither is
+       lost.
+   * - SDP store write and egress read of one stream
+     - The write goes first; the egress read waits. An SDP that has started
+       to leave is not interrupted.
+   * - AHB write and core update of one register
+     - Cannot happen: no register is written by both sides.
+   * - AHB write of a configuration register while an image is in flight
+     - The write lands in the register at once; a new image with it is sent
+       when the current transfer ends.
+   * - BIST start while a pass runs
+     - Ignored.
+
+Memory BIST
+-----------
+
+A BIST pass runs March C- (10 operations per address) over 256 addresses on
+all 18 macros at once; the 128-word macros take no part above address 127. You
+start it with ``mbist_start`` while ``mbist_en`` is 1, or by writing 1 to
+BIST_CTRL. ``mbist_done`` rises at the end of the pass and stays high until
+the next start, and ``mbist_fail`` then shows whether any macro failed.
+BIST_STATUS and BIST_RESULT give the same results on AHB. A pass takes about
+2,600 ``clk_core`` cycles, under the 4,000 allowed. Functional traffic must be
+stopped during a pass.
+
+Scan
+----
+
+The block has 16 scan chains between ``scan_in[i]`` and ``scan_out[i]``,
+stitched by placement, with lengths within 10% of each other. In shift mode
+(``test_mode`` = ``scan_en`` = 1) both clocks run from one tester source.
+``scan_out`` is 0 in functional use. The chain description is delivered with
+the netlist.

@@ -1,0 +1,130 @@
+dptun_rx plan
+=============
+
+dptun_rx is the DisplayPort-over-USB4 tunnel receiver of the monitor hub. It
+takes the three receive lanes of an asymmetric USB4 link, 32 bits per lane per
+``clk_core`` cycle, restores tunnel order across them, removes the tunnel
+headers, and delivers the main stream (128 bits a cycle), the SDPs of up to
+four MST streams, and audio paced by a recovered clock per stream. The hub
+has two instances, one per DP tunnel. It is one flat block in ASAP7 at
+1.25 GHz with 18 SRAM macros. The ports and registers are specified in the
+interface specification; this plan covers the structure, the clocking, the
+floorplan and the budgets that the design is built to.
+
+Data flow
+---------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 10 72
+
+   * - Unit
+     - Instances
+     - Function
+   * - ``lane_ingress``
+     - 3
+     - Registers the lane word, checks both header words, writes a
+       descriptor into the lane's descriptor queue and gathers the payload
+       into 128-bit words in the lane's reorder memory.
+   * - ``reorder_merge``
+     - 1
+     - Keeps the expected sequence number and reads one 128-bit word a cycle
+       from the lane whose head matches, cut-through.
+   * - ``strip_align``
+     - 1
+     - Splits by packet type, removes the SDP and audio sub-headers and
+       realigns their payload to byte 0.
+   * - ``sdp_reassembly``
+     - 1
+     - Joins SDP fragments per stream, checks parity, stores 32 SDPs per
+       stream and sends them out round-robin.
+   * - ``audio_unit``
+     - 1
+     - Jitter buffers, one DPLL and 40-bit NCO per stream, paced output.
+   * - ``ahb_regs``
+     - 1
+     - AHB-Lite slave, configuration image and status snapshot crossings,
+       counters.
+   * - ``mbist_ctrl``, ``mbist_collar``
+     - 1, 18
+     - March C- over all macros in parallel.
+
+The units are described in the following sections.
+
+.. include:: units/reorder.rst
+
+.. include:: units/strip_sdp.rst
+
+.. include:: units/audio.rst
+
+.. include:: units/regs_bist.rst
+
+Memories
+--------
+
+====================== ===== ================================ =============
+Use                    Count Macro                            Size (um)
+====================== ===== ================================ =============
+Reorder                6     fakeregfile_128x64, 1R1W         8.36 x 33.6
+Jitter                 8     fakeram_256x128, 1RW             16.72 x 84.0
+SDP store              4     fakeram7_128x64, 1RW             16.72 x 21.6
+====================== ===== ================================ =============
+
+Macro area is 6 x 280.9 + 8 x 1,404.5 + 4 x 361.2 = 14,366 um2. Every
+macro sits behind a wrapper (``sram_rf128x64``, ``sram_sp256x128``,
+``sram_sp128x64``) that holds its BIST collar, a flop on every input with the
+collar multiplexer ahead of it, and flops on the read data. A read requested
+in cycle t returns data in cycle t + 3. The macros read in 218 ps and need
+50 ps of setup and hold; their Liberty is one typical view, so timing derates
+them by 10%. The kit's model of the register file has the wrong pins and the
+128 x 64 RAM has none, so the project models all three macro types itself with
+the LEF's pins.
+
+Clocks and resets
+-----------------
+
+``clk_core`` clocks everything but the register bank. ``hclk`` clocks only
+the AHB slave, the register bank and the hclk ends of the two crossings.
+``rst_core_n`` is asserted asynchronously and released through
+``reset_sync``, whose two flops are the only flops with an asynchronous reset;
+every other flop uses the synchronized reset synchronously, because ASAP7's
+scan flops have no asynchronous reset. ``hresetn`` is used directly as a
+synchronous reset in the hclk domain. Each domain's reset also reaches the
+other domain's end of the handshakes through its own ``reset_sync``. In
+``test_mode`` every ``reset_sync`` passes its raw input on.
+
+Clock gates (``clk_gate``, an ICG cell) sit on register groups with a common
+enable. Their test enable is ``test_mode | scan_en``.
+
+Modes
+-----
+
+========= ============================================ ======================
+Mode      Case analysis                                Clocks
+========= ============================================ ======================
+func      test_mode = 0, scan_en = 0, mbist_en = 0     clk_core 0.8 ns, hclk
+                                                       2.5 ns, asynchronous
+bist      test_mode = 0, scan_en = 0, mbist_en = 1     as func
+shift     test_mode = 1, scan_en = 1                   both 10 ns, one tester
+                                                       source
+========= ============================================ ======================
+
+Budgets
+-------
+
+Latency of the first 16 payload bytes of an in-order video packet, from the
+lane word that completes them to ``strm_valid``:
+
+.. include:: units/latency.rst
+
+BIST length: March C- is 10 operations per address over 256 addresses, 2,560
+cycles, plus the broadcast pipeline (two stages), the read latency (three
+cycles) and the controller's start and end states. The measured figure is in
+the runs table.
+
+Static IR drop: the specification counts 3 mW for each of the eight 256 x 128
+macros and 1.5 mW for each of the ten 128 x 64 macros, 39 mW in all. The
+sign-off tool adds these figures to the power that the macros' Liberty gives
+for their clock pins, so its drop is pessimistic by that much.
+
+.. include:: units/flow.rst

@@ -1,0 +1,100 @@
+# Flow settings
+
+# design and folders
+set design dptun_rx
+set build_dir [expr {[info exists ::env(FLOW_BUILD)] ? $::env(FLOW_BUILD) : "build/flow"}]
+set flow_sdc [expr {[info exists ::env(FLOW_SDC)] ? $::env(FLOW_SDC) : "constraints/flow.sdc"}]
+set threads 8
+
+# platform
+set platform $::env(FLOW_HOME)/platforms/asap7
+set lib_dir $platform/lib/NLDM
+set lef_dir $platform/lef
+set tech_lef $lef_dir/asap7_tech_1x_201209.lef
+set site asap7sc7p5t
+
+# threshold flavours, first one gives the flops, taps and clock buffers
+set vt_tags {L R SL}
+set vt_primary L
+set vt_limited SL
+
+proc corner_libs {corner tags} {
+    global lib_dir
+    set files {}
+    foreach tag $tags {
+        set vt ${tag}VT
+        foreach group {AO INVBUF OA SIMPLE} date {211120 220122 211120 211120} {
+            lappend files $lib_dir/asap7sc7p5t_${group}_${vt}_${corner}_nldm_${date}.lib.gz
+        }
+        lappend files $lib_dir/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
+    }
+    return $files
+}
+
+# macros: one typical view each
+set macro_masters {fakeregfile_128x64 fakeram_256x128 fakeram7_128x64}
+set macro_libs {}
+set macro_lefs {}
+foreach master $macro_masters {
+    lappend macro_libs $lib_dir/$master.lib
+    lappend macro_lefs $lef_dir/$master.lef
+}
+
+# corners: slow for setup, fast for hold
+set corners {slow fast}
+set corner_lib(slow) [concat [corner_libs SS $vt_tags] $macro_libs]
+set corner_lib(fast) [concat [corner_libs FF $vt_tags] $macro_libs]
+set synth_libs [corner_libs SS {L R}]
+set synth_dff_lib $lib_dir/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib
+
+set cell_lefs {}
+foreach tag $vt_tags {
+    lappend cell_lefs $lef_dir/asap7sc7p5t_28_${tag}_1x_220121a.lef
+}
+
+# cells kept out of mapping and repair
+set dont_use_common {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* DFFLQN* SDFL* ICG*}
+set dont_use_synth [concat $dont_use_common SDF*]
+set dont_use_place $dont_use_common
+
+# cells named by the flow
+set tap_cell TAPCELL_ASAP7_75t_$vt_primary
+set tie_hi {TIEHIx1_ASAP7_75t_L H}
+set tie_lo {TIELOx1_ASAP7_75t_L L}
+set min_buf {BUFx2_ASAP7_75t_L A Y}
+set scan_twin {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
+set fill_cells {}
+foreach tag $vt_tags {
+    foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+        lappend fill_cells ${cell}_ASAP7_75t_$tag
+    }
+}
+
+# synthesis
+set clock_period_ps 800
+set abc_script $::env(FLOW_HOME)/scripts/abc_speed.script
+set kogge_stone $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
+
+# floorplan, core outline fixed once the RTL is frozen (width and height in um)
+set utilization 0.53
+set aspect 1.5
+set core_fixed {}
+set core_margin 2.16
+set snap_x 0.432
+set snap_y 2.16
+set macro_area_planned 14366.0
+set macro_channel 14.0
+set west_band 30.0
+set reorder_offset 30.0
+set macro_halo 2.0
+
+# layers
+set signal_layers M2-M7
+set clock_layers M4-M7
+set west_pin_layers {M4 M6}
+set north_pin_layers {M5 M7}
+
+# placement and repair
+set place_density 0.60
+set setup_margin 0
+set hold_margin 10
