@@ -224,8 +224,11 @@ Lane reception
 --------------
 
 A packet whose headers pass every check is accepted when its lane has a free
-descriptor and ``ceil(length / 16)`` free words of reorder memory. It is
-otherwise dropped whole and counted in LANEn_DROP. A packet that fails a
+descriptor, ``ceil(length / 16)`` free words of reorder memory, and fewer than
+two earlier packets still waiting for their pad words (see below). It is
+otherwise dropped whole and counted in LANEn_DROP. The third condition only
+binds when a lane closes packets early faster than their pad words can be
+written. A packet that fails a
 header check is dropped whole and counted in LANEn_HDR_ERR.
 
 An accepted packet is always completed to its declared length. An early
@@ -248,20 +251,22 @@ Order of delivery
 -----------------
 
 The block delivers packets in tunnel sequence order across the three lanes,
-comparing sequence numbers modulo 256 with a window of half the space
-(a is earlier than b when (b - a) mod 256 is 1 to 127). It keeps the next
-expected number E.
+comparing sequence numbers modulo 256. It keeps the next expected number E.
+A packet whose number s gives (E - s) mod 256 in 1 to 128 is late; one with
+(s - E) mod 256 in 1 to 127 is ahead. A packet more than 128 numbers late
+therefore looks like one ahead, which 8-bit sequence numbers cannot avoid.
 
 - A packet whose number is E is delivered next, cut-through, from whichever
   lane holds it.
 - A packet earlier than E (late or repeated) is discarded and counted in
   MERGE_LATE.
-- When no lane holds E, and either every lane holds a packet or SKEW_TIMEOUT
-  cycles have passed without one, E jumps to the earliest number that the
-  lanes hold. The numbers passed over are added to MERGE_SKIP.
+- When no lane holds E and no lane's next packet is late, and either every
+  lane holds a packet or a packet has waited SKEW_TIMEOUT + 1 cycles, E jumps
+  to the earliest number that the lanes hold. The numbers passed over are
+  added to MERGE_SKIP.
 - After ``rst_core_n``, E is set to the earliest number held once every lane
-  holds a packet or the skew timeout has passed since the first packet
-  arrived. Lane skew at start-up therefore loses no packet.
+  holds a packet or the first packet has waited SKEW_TIMEOUT + 1 cycles. Lane
+  skew at start-up therefore loses no packet.
 
 Errored packets (truncated, padded) are delivered like others. Their pad bytes
 are zero.
@@ -309,8 +314,10 @@ the tunnel data behind it, as ``strm_ready`` does, so no SDP is lost there.
 Audio egress
 ------------
 
-Each audio stream has a jitter buffer of 256 frames. Frames of an errored
-packet are not written. A frame that arrives at a full buffer is discarded
+Each audio stream has a jitter buffer of 256 frames. Frames are written as
+they arrive. The error of a truncated packet is known only at its last word,
+so only the frame that holds the last word is dropped; zero pad frames before
+it are written. A frame that arrives at a full buffer is discarded
 and counted in AUDs_ERR.overflow.
 
 A 40-bit NCO per stream adds its frequency word to its accumulator every core
@@ -327,8 +334,11 @@ the level reaches AUD_START again. While stopped, ``audS_valid`` stays low.
 The digital PLL of each stream steers F from the Maud and Naud deltas of
 successive timestamps, against the NCO's own count over the same interval,
 plus a small term from the buffer level's deviation from AUD_START. Its
-equations and gains are in the plan. FREQ_INIT gives the starting word; the
-loop takes it over at the second timestamp. AUDs_FREQ reads the current word.
+equations and gains are in the plan. FREQ_INIT gives the starting word. The
+second timestamp after a reset or an underflow sets the word from the
+measured Maud and Naud deltas, and later timestamps track from there. A
+FREQ_INIT write after the loop's first update takes effect only after the
+next core reset. AUDs_FREQ reads the current word.
 
 Registers
 ---------

@@ -1,7 +1,7 @@
 // DP tunnel receiver top
 
 module dptun_rx #(
-  parameter REORDER_DEPTH = 16
+  parameter REORDER_DEPTH = 8
 ) (
   // lane ingress, west
   input          lane0_valid,
