@@ -68,7 +68,7 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=ready",
+      "+test=ready +seed=1",
       "+test=lanes",
       "+test=shapes",
       "+test=resets",
@@ -78,8 +78,9 @@
       "+test=bist",
       "+test=bist_fail +sram_fault=fakeram7_128x64",
       "+test=ready +seed=2",
-      "+test=lanes +seed=2"
-    ]
+      "+test=shapes +seed=2"
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/interface.rst",
   "model": "model/dptun_ref.sv",

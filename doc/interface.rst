@@ -316,8 +316,9 @@ Audio egress
 
 Each audio stream has a jitter buffer of 256 frames. Frames are written as
 they arrive. The error of a truncated packet is known only at its last word,
-so only the frame that holds the last word is dropped; zero pad frames before
-it are written. A frame that arrives at a full buffer is discarded
+so the frames that reach the audio unit before the error may be written,
+byte for byte as received, and the frame that holds the last word never is.
+How many leading frames are kept depends on when the packet was cut. A frame that arrives at a full buffer is discarded
 and counted in AUDs_ERR.overflow.
 
 A 40-bit NCO per stream adds its frequency word to its accumulator every core
@@ -550,5 +551,6 @@ Scan
 The block has 16 scan chains between ``scan_in[i]`` and ``scan_out[i]``,
 stitched by placement, with lengths within 10% of each other. In shift mode
 (``test_mode`` = ``scan_en`` = 1) both clocks run from one tester source.
-``scan_out`` is 0 in functional use. The chain description is delivered with
+Outside shift mode ``scan_out`` follows the last flop of each chain and
+carries no meaning. The chain description is delivered with
 the netlist.

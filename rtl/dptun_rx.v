@@ -565,7 +565,8 @@ module dptun_rx #(
 
   // stream egress register
   reg_slice #(
-    .WIDTH (148)
+    .WIDTH (148),
+    .CTRL  (4)
   ) u_strm_egress (
     .clk       (clk_core),
     .rst       (core_rst),
@@ -695,7 +696,8 @@ module dptun_rx #(
   );
 
   reg_slice #(
-    .WIDTH (68)
+    .WIDTH (68),
+    .CTRL  (4)
   ) u_sdp_egress (
     .clk       (clk_core),
     .rst       (core_rst),
@@ -910,7 +912,8 @@ module dptun_rx #(
   wire [65:0] aud0_slice1_data;
 
   reg_slice #(
-    .WIDTH (66)
+    .WIDTH (66),
+    .CTRL  (2)
   ) u_aud0_slice0 (
     .clk       (clk_core),
     .rst       (core_rst),
@@ -923,7 +926,8 @@ module dptun_rx #(
   );
 
   reg_slice #(
-    .WIDTH (66)
+    .WIDTH (66),
+    .CTRL  (2)
   ) u_aud0_slice1 (
     .clk       (clk_core),
     .rst       (core_rst),
@@ -936,7 +940,8 @@ module dptun_rx #(
   );
 
   reg_slice #(
-    .WIDTH (66)
+    .WIDTH (66),
+    .CTRL  (2)
   ) u_aud0_egress (
     .clk       (clk_core),
     .rst       (core_rst),
@@ -957,7 +962,8 @@ module dptun_rx #(
   wire [65:0] aud1_slice1_data;
 
   reg_slice #(
-    .WIDTH (66)
+    .WIDTH (66),
+    .CTRL  (2)
   ) u_aud1_slice0 (
     .clk       (clk_core),
     .rst       (core_rst),
@@ -970,7 +976,8 @@ module dptun_rx #(
   );
 
   reg_slice #(
-    .WIDTH (66)
+    .WIDTH (66),
+    .CTRL  (2)
   ) u_aud1_slice1 (
     .clk       (clk_core),
     .rst       (core_rst),
@@ -983,7 +990,8 @@ module dptun_rx #(
   );
 
   reg_slice #(
-    .WIDTH (66)
+    .WIDTH (66),
+    .CTRL  (2)
   ) u_aud1_egress (
     .clk       (clk_core),
     .rst       (core_rst),
@@ -1004,7 +1012,8 @@ module dptun_rx #(
   wire [65:0] aud2_slice1_data;
 
   reg_slice #(
-    .WIDTH (66)
+    .WIDTH (66),
+    .CTRL  (2)
   ) u_aud2_slice0 (
     .clk       (clk_core),
     .rst       (core_rst),
@@ -1017,7 +1026,8 @@ module dptun_rx #(
   );
 
   reg_slice #(
-    .WIDTH (66)
+    .WIDTH (66),
+    .CTRL  (2)
   ) u_aud2_slice1 (
     .clk       (clk_core),
     .rst       (core_rst),
@@ -1030,7 +1040,8 @@ module dptun_rx #(
   );
 
   reg_slice #(
-    .WIDTH (66)
+    .WIDTH (66),
+    .CTRL  (2)
   ) u_aud2_egress (
     .clk       (clk_core),
     .rst       (core_rst),
@@ -1051,7 +1062,8 @@ module dptun_rx #(
   wire [65:0] aud3_slice1_data;
 
   reg_slice #(
-    .WIDTH (66)
+    .WIDTH (66),
+    .CTRL  (2)
   ) u_aud3_slice0 (
     .clk       (clk_core),
     .rst       (core_rst),
@@ -1064,7 +1076,8 @@ module dptun_rx #(
   );
 
   reg_slice #(
-    .WIDTH (66)
+    .WIDTH (66),
+    .CTRL  (2)
   ) u_aud3_slice1 (
     .clk       (clk_core),
     .rst       (core_rst),
@@ -1077,7 +1090,8 @@ module dptun_rx #(
   );
 
   reg_slice #(
-    .WIDTH (66)
+    .WIDTH (66),
+    .CTRL  (2)
   ) u_aud3_egress (
     .clk       (clk_core),
     .rst       (core_rst),
