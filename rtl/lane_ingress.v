@@ -144,17 +144,15 @@ module lane_ingress #(
 
   // assemble the word: this lane word in its slot, earlier slots from the gather
   // buffer, later slots zero so that a truncated word is padded
-  reg [127:0] word_data;
-  always_comb begin
-    for (int j = 0; j < 4; j = j + 1) begin
-      if (body_word & (slot == j[1:0]))
-        word_data[32*j +: 32] = in_d;
-      else if ((j < 3) & (j[1:0] < slot))
-        word_data[32*j +: 32] = gbuf[32*(j % 3) +: 32];
-      else
-        word_data[32*j +: 32] = 32'd0;
-    end
-  end
+  wire        take0 = body_word & (slot == 2'd0);
+  wire        take1 = body_word & (slot == 2'd1);
+  wire        take2 = body_word & (slot == 2'd2);
+  wire        take3 = body_word & (slot == 2'd3);
+  wire [31:0] slot0 = take0 ? in_d : ((slot > 2'd0) ? gbuf[31:0] : 32'd0);
+  wire [31:0] slot1 = take1 ? in_d : ((slot > 2'd1) ? gbuf[63:32] : 32'd0);
+  wire [31:0] slot2 = take2 ? in_d : ((slot > 2'd2) ? gbuf[95:64] : 32'd0);
+  wire [31:0] slot3 = take3 ? in_d : 32'd0;
+  wire [127:0] word_data = {slot3, slot2, slot1, slot0};
 
   // pad region of a truncated packet, written when the port is free
   wire [7:0] data_next  = data_ptr + {7'd0, wr_now};
@@ -271,8 +269,12 @@ module lane_ingress #(
   end
 
   always_ff @(posedge clk) begin
-    if (body_word & (slot != 2'd3))
-      gbuf[32*slot +: 32] <= in_d;
+    if (take0)
+      gbuf[31:0] <= in_d;
+    if (take1)
+      gbuf[63:32] <= in_d;
+    if (take2)
+      gbuf[95:64] <= in_d;
   end
 
   // memory space and descriptor count, both one cycle behind and so conservative

@@ -512,8 +512,10 @@ module sdp_reassembly (
   always @(posedge clk) begin
     if (rst) begin
       info_id_q <= 4'd0;
-    end else if (pick) begin
-      info_id_q[2*info_wp_q +: 2] <= pick_stream;
+    end else if (pick & ~info_wp_q) begin
+      info_id_q[1:0] <= pick_stream;
+    end else if (pick & info_wp_q) begin
+      info_id_q[3:2] <= pick_stream;
     end
   end
 
