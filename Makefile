@@ -6,7 +6,7 @@ JOBS   ?= 8
 
 export TMPDIR := /tmp
 
-.PHONY: all test model unit xcheck early signoff clean
+.PHONY: all test model unit xcheck early clean
 
 all: place
 
@@ -27,6 +27,22 @@ xcheck:
 	bash scripts/xcheck.sh
 
 include flow/flow.mk
+
+# CI stops after global placement and scan stitching, and judges that database
+CI_DB := $(FLOW_BUILD)/3_1_scan.odb
+
+.PHONY: ci-place check-floorplan check-slvt
+
+ci-place: $(CI_DB)
+
+early: $(CI_DB)
+	signoff run $(CONFIG) -j $(JOBS) --early $(CI_DB) --out build/signoff/early
+
+check-floorplan: $(CI_DB)
+	CHECK_DB=$(CI_DB) openroad -no_init -exit scripts/check_floorplan.tcl
+
+check-slvt: $(CI_DB)
+	CHECK_DB=$(CI_DB) openroad -no_init -exit scripts/check_slvt.tcl
 
 clean:
 	rm -rf build/*
