@@ -471,14 +471,14 @@ older than 64 ``hclk`` cycles, and always whole. Counters wrap and clear on
 
 BIST_RESULT bit order:
 
-======= =================================================================
-Bits    Macro
-======= =================================================================
-0 to 5  reorder memories: lane 0 low, lane 0 high, lane 1 low, lane 1 high,
-        lane 2 low, lane 2 high
-6 to 13 jitter memories: stream 0 A, stream 0 B, and so on to stream 3 B
+======== ================================================================
+Bits     Macro
+======== ================================================================
+0 to 5   reorder memories: lane 0 low, lane 0 high, lane 1 low, lane 1
+         high, lane 2 low, lane 2 high
+6 to 13  jitter memories: stream 0 A, stream 0 B, and so on to stream 3 B
 14 to 17 SDP stores of streams 0 to 3
-======= =================================================================
+======== ================================================================
 
 Resets
 ------
