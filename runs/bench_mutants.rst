@@ -56,3 +56,27 @@ No. Mutant                                                 What it needs
 
 The bench is being extended for these; until the check passes it stands in
 ``signoff/pending``.
+
+Third result
+------------
+
+The bench gained directed phases for the survivors: truncated SDP fragments
+on every descriptor ring entry of every lane, repeated SDP write-queue
+stalls behind a held video packet, a BIST pass-length window and a test-mode
+excursion, jitter buffer pointers that pass 255 on every stream with exact
+underflow and overflow counts and an exact check of the measured frequency
+word, and an exact check of the first tracking update of the loop on all
+four streams. Run ``signoff run signoff/dptun_rx.toml --only bench,mutants``
+(4 cores) on that bench::
+
+    PASS  bench        16 of 16 items passed
+    mutants: 27 of 30 caught over all modules (at least 26), 19 of 20 in control logic (at least 14)
+
+All twelve runs take 8.75 s together. Three survivors remain in the draw
+over all modules: the audio slice's load enable (only the timing of the
+first beat of a frame paced during a port stall changes, and the
+specification gives no audio egress latency), a clock gate's test pin held
+at 0 (visible only in test mode), and one NCO phase bit (moves one carry by a
+fraction of a cycle). In the control draw, the image clock-gate enable
+survives: an image lands about three cycles early, which the specification
+does not bound. The mutant row is removed from ``signoff/pending``.

@@ -544,6 +544,24 @@
     end
     in_order_burst(6, 100);
     phase_end();
+
+    // A truncated SDP on every descriptor of every lane. Each error must reach the reassembly,
+    // which drops the SDP and counts a fragment error.
+    phase_begin("truncated SDPs on every descriptor");
+    for (int k = 0; k < LANES * (DESC_DEPTH + 2); k++) begin
+      tunnel_packet fragments[$];
+      sdp_packets(k % 3, '{32}, fragments);
+      fragments[0].payload_words = 5;
+      lane_idle(k % 3, 8);
+      send_in_order(fragments[0], k % 3);
+    end
+    for (int s = 0; s < 3; s++) send_sdp(s, '{32});
+    in_order_burst(6, 100);
+    phase_end();
+    if (model.egress.frag_err != LANES * (DESC_DEPTH + 2) || lane_sum(3) != LANES * (DESC_DEPTH + 2)) begin
+      error($sformatf("truncated SDPs: model counts %0d fragment errors and %0d truncations, %0d sent", model.egress.frag_err,
+                      lane_sum(3), LANES * (DESC_DEPTH + 2)));
+    end
     wait_audio_drain(6000);
   endtask
 
@@ -1133,6 +1151,22 @@
     end
     set_ready(0, 100, 1);
     phase_end();
+
+    // SDPs held behind a stalled video packet leave the merge at one word per cycle, faster than
+    // the store is written, so the write queue lowers its ready again and again
+    phase_begin("SDP bursts against the write queue");
+    for (int round = 0; round < 4; round++) begin
+      set_ready(0, 0, 1);
+      align_lanes(2);
+      send_in_order(video_packet(round, 240));
+      repeat (16 + 2 * round) send_sdp(round % 2 == 0 ? 1 : 3, '{32});
+      send_sdp(2, '{8, 24});
+      wait_lanes_empty();
+      core_cycles(20 + round);
+      set_ready(0, 100, 1);
+      core_cycles(300);
+    end
+    phase_end();
   endtask
 
   // audio pacing, underflow, overflow and lock
@@ -1271,6 +1305,95 @@
     if (seen_frames[3].size() < 12) error($sformatf("audio 3 gave %0d frames after FREQ_INIT3 was written", seen_frames[3].size()));
 
     audio_lock();
+    audio_loop_arithmetic();
+  endtask
+
+  // word after a tracking update from theta = 0, dC = 0 and an old word of 0, with the divider's
+  // truncated quotient
+  function longint tracking_word(int frame_step, int deviation, bit [31:0] cycles_between, int kp, int ki, int kl);
+    longint phase_step;
+    longint level_term;
+    longint theta;
+    longint x;
+    longint step;
+    phase_step = longint'(frame_step) <<< 16;
+    level_term = longint'(deviation) <<< 16;
+    theta = phase_step + ((level_term - phase_step) >>> kl);
+    x = (theta >>> kp) + (theta >>> ki);
+    if (x <= 0) return 0;
+    step = (x <<< 24) / longint'(cycles_between);
+    return step > 64'hFF_FFFF_FFFF ? 64'hFF_FFFF_FFFF : step;
+  endfunction
+
+  // With every word at 0 the NCO counts nothing, so dC = 0 and the level stays at the frames
+  // written. Two measured updates with dM = 0 keep the word at 0 and clear theta, and the first
+  // tracking update is then known exactly.
+  task audio_loop_arithmetic();
+    int        frames[STREAMS] = '{6, 9, 4, 12};
+    int        advance[STREAMS] = '{3, 5, 2, 7};
+    int        kp;
+    int        ki;
+    int        kl;
+    bit [31:0] maud[STREAMS];
+    bit [31:0] naud[STREAMS];
+    bit [31:0] last_naud[STREAMS];
+    longint    expected;
+    int        level;
+    bit        running;
+    longint    freq;
+
+    compare_audio();
+    kp = 2;
+    ki = 5;
+    kl = 3;
+    config_write(REG_AUD_START, 4);
+    config_write(REG_DPLL_GAIN, 32'(kl) << 16 | 32'(ki) << 8 | 32'(kp));
+    for (int s = 0; s < STREAMS; s++) config_write(REG_FREQ_INIT + 4 * s, 0);
+    wait_image();
+    core_reset_pulse(8);
+    wait_image();
+    foreach (audio_drain_required[s]) audio_drain_required[s] = frames[s];
+
+    phase_begin("loop arithmetic");
+    for (int s = 0; s < STREAMS; s++) send_frames(s, frames[s]);
+
+    // a reference, then two measured words of 0
+    for (int k = 0; k < 3; k++) begin
+      for (int s = 0; s < STREAMS; s++) begin
+        maud[s] = 32'h0000_0123 * (s + 1);
+        naud[s] = 32'h1000_0000 * s + 32'(core_cycle);
+        send_in_order(timestamp_packet(s, maud[s], naud[s]));
+      end
+      core_cycles(400);
+    end
+    hclk_cycles(80);
+    for (int s = 0; s < STREAMS; s++) begin
+      read_audio_status(s, level, running, freq);
+      if (level != frames[s] || !running || freq != 0) begin
+        error($sformatf("audio %0d before the tracking update: level %0d, running %b, word %h", s, level, running, freq));
+      end
+    end
+
+    // tracking update with dphi = dM, d = level - AUD_START and theta = 0
+    for (int s = 0; s < STREAMS; s++) begin
+      last_naud[s] = naud[s];
+      maud[s] += advance[s];
+      naud[s] = 32'h1000_0000 * s + 32'(core_cycle);
+      send_in_order(timestamp_packet(s, maud[s], naud[s]));
+    end
+    wait_lanes_empty();
+    core_cycles(300);
+    hclk_cycles(80);
+    for (int s = 0; s < STREAMS; s++) begin
+      expected = tracking_word(advance[s], frames[s] - 4, naud[s] - last_naud[s], kp, ki, kl);
+      read_audio_status(s, level, running, freq);
+      note($sformatf("audio %0d: tracking word %0d, %0d expected (dM %0d, d %0d, dN %0d)", s, freq, expected, advance[s],
+                     frames[s] - 4, naud[s] - last_naud[s]));
+      if (freq != expected) error($sformatf("AUD%0d_FREQ reads %h after the tracking update, %h expected", s, freq, expected));
+    end
+
+    // the words are slow, so the run ends with frames still in the buffers
+    phase_end(300);
   endtask
 
   // three sources of one frame per 1,000 cycles, timestamps every 16 frames
@@ -1618,6 +1741,7 @@
     end
     note($sformatf("BIST pass took %0d cycles from mbist_start to mbist_done", pin_cycles));
     if (!expect_fail) $display("FIGURE bist_cycles %0d", pin_cycles);
+    check_bist_length("pin-started", pin_cycles);
     core_cycles(4);
     if (mbist_fail !== expect_fail) error($sformatf("mbist_fail %b after the pass", mbist_fail));
     hclk_cycles(80);
@@ -1661,6 +1785,7 @@
     if (!mbist_done_seen || register_cycles > pin_cycles + 60) begin
       error($sformatf("register-started pass took %0d cycles against %0d from the pin", register_cycles, pin_cycles));
     end
+    check_bist_length("register-started", register_cycles);
     core_cycles(4);
     if (mbist_fail !== expect_fail) error($sformatf("mbist_fail %b after the register pass", mbist_fail));
     hclk_cycles(80);
@@ -1668,6 +1793,29 @@
     ahb_read(REG_BIST_RESULT, result);
     if (status[2:0] !== {1'b0, expect_fail, 1'b1}) error($sformatf("BIST_STATUS %h after the register pass", status));
     if (result !== want_result) error($sformatf("BIST_RESULT %h after the register pass, %h expected", result, want_result));
+
+    // In test_mode rst_core_n reaches the core without the synchronizer. Held high it leaves the
+    // core running, so the BIST results stay, and driven low it resets the core at once.
+    note("test_mode with rst_core_n high, then low");
+    test_mode = 1'b1;
+    -> pins_changed;
+    core_cycles(20);
+    @(negedge clk_core);
+    if (mbist_done !== 1'b1 || mbist_fail !== expect_fail) begin
+      error($sformatf("test_mode with rst_core_n high: mbist_done %b mbist_fail %b, the core was reset", mbist_done, mbist_fail));
+    end
+    core_reset_assert();
+    core_cycles(1);
+    @(negedge clk_core);
+    if (mbist_done !== 1'b0 || mbist_fail !== 1'b0) begin
+      error($sformatf("test_mode with rst_core_n low: mbist_done %b mbist_fail %b one cycle after the assertion", mbist_done, mbist_fail));
+    end
+    core_reset_release();
+    core_cycles(8);
+    test_mode = 1'b0;
+    -> pins_changed;
+    core_reset_pulse(8);
+    wait_image("after test_mode");
 
     // function returns after BIST
     set_hop(8'h77);
@@ -1685,6 +1833,85 @@
       foreach (audio_drain_required[s]) audio_drain_required[s] = 0;
     end
     wait_audio_drain(2000);
+    jitter_every_address();
+  endtask
+
+  // March C- is 2,560 operations, one a cycle, and a pass must end within 4,000 cycles
+  function void check_bist_length(string what, longint cycles);
+    if (cycles < 2560 || cycles > 4000) error($sformatf("%s BIST pass took %0d cycles, 2560 to 4000 expected", what, cycles));
+  endfunction
+
+  // Two bursts of frames through every stream reach every address of every jitter memory on the
+  // functional path. The loop measures the word from two timestamps, one frame per 17 to 19 cycles,
+  // which is faster than FREQ_INIT can set.
+  task jitter_every_address();
+    bit [31:0]       maud[STREAMS];
+    bit [31:0]       naud[STREAMS];
+    longint unsigned expected_word[STREAMS];
+    int              burst[2] = '{301, 24};
+    int              level;
+    bit              running;
+    longint          freq;
+
+    config_write(REG_AUD_START, 16);
+    for (int s = 0; s < STREAMS; s++) config_write(REG_FREQ_INIT + 4 * s, 0);
+    wait_image();
+    foreach (audio_drain_required[s]) audio_drain_required[s] = 0;
+
+    // the second timestamp sets the measured word dM x 2^40 / dN
+    phase_begin("loop measurement of a fast word");
+    for (int s = 0; s < STREAMS; s++) begin
+      maud[s] = 32'h0001_0000 * s + 32'hFFF0;
+      naud[s] = 32'h4000_0000 * s + 32'(core_cycle);
+      send_in_order(timestamp_packet(s, maud[s], naud[s]));
+    end
+    core_cycles(400);
+    for (int s = 0; s < STREAMS; s++) begin
+      bit [31:0] frames_between;
+      bit [31:0] cycles_between;
+      frames_between = 24 - s;
+      cycles_between = 400 + 3 * s;
+      maud[s] += frames_between;
+      naud[s] += cycles_between;
+      expected_word[s] = (longint'(frames_between) << 40) / longint'(cycles_between);
+      send_in_order(timestamp_packet(s, maud[s], naud[s]));
+    end
+    wait_lanes_empty();
+    core_cycles(300);
+    hclk_cycles(80);
+    for (int s = 0; s < STREAMS; s++) begin
+      read_audio_status(s, level, running, freq);
+      note($sformatf("audio %0d: measured word %0d, %0d expected", s, freq, expected_word[s]));
+      if (freq != longint'(expected_word[s])) error($sformatf("AUD%0d_FREQ reads %h after the measurement, %h expected", s, freq, expected_word[s]));
+    end
+    phase_end(300);
+
+    // a long burst through the pointer wrap, then a short one that restarts at AUD_START
+    foreach (burst[b]) begin
+      counters_t at_start;
+      phase_begin(b == 0 ? "every jitter address" : "restart after the wrap");
+      at_start = phase_counters;
+      for (int k = 0; k < burst[b]; k += 7) begin
+        for (int s = 0; s < STREAMS; s++) send_in_order(audio_packet(s, burst[b] - k < 7 ? burst[b] - k : 7));
+      end
+      phase_end(300);
+      wait_audio_drain(12000);
+      core_cycles(200);
+      hclk_cycles(80);
+      begin
+        counters_t now;
+        read_counters(now);
+        for (int s = 0; s < STREAMS; s++) begin
+          read_audio_status(s, level, running, freq);
+          note($sformatf("audio %0d: %0d frames seen, level %0d, running %b, underflows %0d", s, seen_frames[s].size(), level, running,
+                         now.underflow[s]));
+          check_count($sformatf("AUD%0d_ERR underflow", s), now.underflow[s] - at_start.underflow[s], 1, 8);
+          check_count($sformatf("AUD%0d_ERR overflow", s), now.overflow[s] - at_start.overflow[s], 0, 8);
+          if (level != 0 || running) error($sformatf("AUD%0d_LEVEL reads level %0d running %b after the drain", s, level, running));
+        end
+        phase_counters = now;
+      end
+    end
   endtask
 
   // Directed cases from the reorder protocol models. Each starts from a core reset, so numbers
