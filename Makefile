@@ -6,7 +6,7 @@ JOBS   ?= 8
 
 export TMPDIR := /tmp
 
-.PHONY: all test model unit xcheck early clean
+.PHONY: all test model unit xcheck early signoff clean
 
 all: place
 
@@ -43,6 +43,22 @@ check-floorplan: $(CI_DB)
 
 check-slvt: $(CI_DB)
 	CHECK_DB=$(CI_DB) openroad -no_init -exit scripts/check_slvt.tcl
+
+# every stage from a clean checkout, then the sign-off and the own checks
+signoff: final handoff
+	signoff run $(CONFIG) -j $(JOBS) --out build/signoff/dptun_rx
+	CHECK_DB=$(FLOW_BUILD)/6_final.odb openroad -no_init -exit scripts/check_floorplan.tcl
+	CHECK_DB=$(FLOW_BUILD)/6_final.odb openroad -no_init -exit scripts/check_slvt.tcl
+	CHECK_DB=$(FLOW_BUILD)/6_final.odb CHECK_SCAN_CHAINS=$(FLOW_BUILD)/scan_chains.txt openroad -no_init -exit scripts/check_scan.tcl
+	SCAN_DB=$(FLOW_BUILD)/6_final.odb SCAN_CHAINS=$(FLOW_BUILD)/scan_chains.txt bash scripts/scan_sim.sh
+	bash scripts/xcheck.sh
+
+# layout picture for the README
+layout-png: $(FLOW_BUILD)/3_3_place.odb
+	echo "read_db $(FLOW_BUILD)/3_3_place.odb" > $(FLOW_BUILD)/layout_def.tcl
+	echo "write_def $(FLOW_BUILD)/3_3_place.def" >> $(FLOW_BUILD)/layout_def.tcl
+	openroad -no_init -exit $(FLOW_BUILD)/layout_def.tcl
+	$${PYTHON_EXE:-python3} scripts/layout_png.py $(FLOW_BUILD)/3_3_place.def runs/layout.png 600
 
 clean:
 	rm -rf build/*

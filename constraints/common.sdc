@@ -66,7 +66,11 @@ switch $sdc_mode {
 }
 
 # fabric drivers and loads
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+# The block's timing views are written without the driver, because
+# write_timing_model would count it into every arc from a port.
+if {![info exists ::sdc_timing_view] || !$::sdc_timing_view} {
+    set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 3.5 [all_outputs]
 
 # on-chip variation
@@ -123,6 +127,16 @@ set_output_delay {*}$core_outside -max $test_budget [get_ports {mbist_done mbist
 set_output_delay {*}$core_outside -min 0 [get_ports {mbist_done mbist_fail scan_out*}]
 set_input_delay {*}$core_outside -max $test_budget [get_ports scan_in*]
 set_input_delay {*}$core_outside -min 0 [get_ports scan_in*]
+if {$sdc_mode ne "shift"} {
+    # Scan data moves only while the tester runs both clocks at 10 ns from one
+    # source, so the scan ports are bounded by that period outside shift mode.
+    # The SI check is timed even with scan_en at 0, and a chain that starts in
+    # hclk would be timed from scan_in on a clk_core edge 100 ps before the
+    # next hclk edge.
+    set_max_delay 10000 -from [get_ports scan_in*]
+    # Nothing outside samples scan_out outside shift mode, same bound.
+    set_max_delay 10000 -to [get_ports scan_out*]
+}
 
 # asynchronous inputs
 # rst_core_n and mbist_start only reach reset and two-flop synchronizers. One

@@ -1,7 +1,7 @@
 # Detailed placement
 
 source flow/lib.tcl
-open_stage 3_2_repair
+open_stage 3_2_slvt $place_corners
 
 detailed_placement
 optimize_mirroring

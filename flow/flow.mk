@@ -1,52 +1,60 @@
-# Implementation flow, synthesis to placement
+# Implementation flow
 
 SHELL := /bin/bash
 FLOW_BUILD ?= build/flow
 FLOW_RTL ?= $(sort $(wildcard rtl/*.v))
+FLOW_REORDER_DEPTH ?=
 FLOW_THREADS ?= 8
 OPENROAD ?= openroad
 YOSYS ?= yosys
-export FLOW_BUILD FLOW_RTL
+KLAYOUT ?= klayout
+SIGNOFF_OUT ?= build/signoff/dptun_rx
+HANDOFF ?= build/handoff
+export FLOW_BUILD FLOW_RTL FLOW_REORDER_DEPTH
 export TMPDIR ?= /tmp
 
 FLOW_LIB := flow/setup.tcl flow/lib.tcl
 FLOW_SDC := constraints/common.sdc constraints/flow.sdc
 MODE_SDC := constraints/func.sdc constraints/bist.sdc constraints/shift.sdc
+RUN_OPENROAD = $(OPENROAD) -no_init -threads $(FLOW_THREADS) -exit
 
-.PHONY: synth floorplan global_place place cts route final flow_report flow_check FORCE
+.PHONY: synth floorplan global_place place cts route final gds eco handoff
+.PHONY: flow_report flow_check cts_report route_report final_report FORCE
 
 synth: $(FLOW_BUILD)/1_synth.v
 floorplan: $(FLOW_BUILD)/2_5_scan.odb
 global_place: $(FLOW_BUILD)/3_1_gpl.odb
 place: $(FLOW_BUILD)/3_3_place.odb flow_report flow_check
-
-cts route final:
-	@echo "flow: the $@ stage is not written yet; the flow ends at detailed placement"
-	@exit 1
+cts: $(FLOW_BUILD)/4_cts.odb cts_report
+route: $(FLOW_BUILD)/5_2_route.odb route_report
+final: $(FLOW_BUILD)/6_final.odb $(FLOW_BUILD)/6_final.gds final_report
+gds: $(FLOW_BUILD)/6_final.gds
 
 # A stage reruns only when the content of one of its inputs changes: each
-# stamp holds a hash of the inputs and is rewritten only when that hash moves.
+# stamp holds a hash of the inputs (and of the settings named in the third
+# argument) and is rewritten only when that hash moves.
 define stamp
 $(FLOW_BUILD)/stamps/$(1).md5: $(2) FORCE
 	@mkdir -p $$(@D)
-	@{ echo "$(2)"; cat $(2); } | md5sum > $$@.new
+	@{ echo "$(2) $(3)"; cat $(2); } | md5sum > $$@.new
 	@if cmp -s $$@.new $$@; then rm -f $$@.new; else mv $$@.new $$@; echo "flow: inputs of $(1) changed"; fi
 endef
 
+# stage name, inputs, database written, environment of the run
 define openroad_stage
 $(call stamp,$(1),$(2))
 $(FLOW_BUILD)/$(3).odb: $(FLOW_BUILD)/stamps/$(1).md5
 	@mkdir -p $(FLOW_BUILD)/logs
 	@echo "flow: $(1)"
-	@set -o pipefail; /usr/bin/time -f "flow: $(1) took %e s" \
-	    $(OPENROAD) -no_init -threads $(FLOW_THREADS) -exit flow/$(1).tcl 2>&1 | tee $(FLOW_BUILD)/logs/$(1).log
+	@set -o pipefail; $(4) /usr/bin/time -f "flow: $(1) took %e s" \
+	    $(RUN_OPENROAD) flow/$(1).tcl 2>&1 | tee $(FLOW_BUILD)/logs/$(1).log
 endef
 
 # synthesis
-$(eval $(call stamp,synth,$(FLOW_RTL) flow/synth.tcl flow/setup.tcl))
+$(eval $(call stamp,synth,$(FLOW_RTL) flow/synth.tcl flow/setup.tcl,REORDER_DEPTH=$(FLOW_REORDER_DEPTH)))
 $(FLOW_BUILD)/1_synth.v: $(FLOW_BUILD)/stamps/synth.md5
 	@mkdir -p $(FLOW_BUILD)/logs
-	@echo "flow: synth"
+	@echo "flow: synth$(if $(FLOW_REORDER_DEPTH), with REORDER_DEPTH $(FLOW_REORDER_DEPTH))"
 	@set -o pipefail; /usr/bin/time -f "flow: synth took %e s" \
 	    $(YOSYS) -q -l $(FLOW_BUILD)/logs/synth.log -c flow/synth.tcl
 
@@ -57,21 +65,71 @@ $(eval $(call openroad_stage,taps,$(FLOW_BUILD)/2_2_pins.odb flow/taps.tcl $(FLO
 $(eval $(call openroad_stage,pdn,$(FLOW_BUILD)/2_3_taps.odb flow/pdn.tcl $(FLOW_LIB),2_4_pdn))
 $(eval $(call openroad_stage,scan_swap,$(FLOW_BUILD)/2_4_pdn.odb flow/scan_swap.tcl $(FLOW_LIB),2_5_scan))
 
-# placement
+# placement, scan chains stitched by location before repair
 $(eval $(call openroad_stage,global_place,$(FLOW_BUILD)/2_5_scan.odb flow/global_place.tcl $(FLOW_LIB) $(FLOW_SDC),3_1_gpl))
-$(eval $(call openroad_stage,repair,$(FLOW_BUILD)/3_1_gpl.odb flow/repair.tcl $(FLOW_LIB) $(FLOW_SDC),3_2_repair))
-$(eval $(call openroad_stage,detail_place,$(FLOW_BUILD)/3_2_repair.odb flow/detail_place.tcl $(FLOW_LIB) $(FLOW_SDC),3_3_place))
+$(eval $(call openroad_stage,scan_stitch,$(FLOW_BUILD)/3_1_gpl.odb flow/scan_stitch.tcl $(FLOW_LIB),3_1_scan,\
+    FLOW_SCAN_IN=$(FLOW_BUILD)/3_1_gpl.odb FLOW_SCAN_OUT=$(FLOW_BUILD)/3_1_scan.odb FLOW_SCAN_CHAINS=$(FLOW_BUILD)/scan_chains.txt))
+$(eval $(call openroad_stage,repair,$(FLOW_BUILD)/3_1_scan.odb flow/repair.tcl $(FLOW_LIB) $(FLOW_SDC),3_2_repair))
+$(eval $(call openroad_stage,repair_slvt,$(FLOW_BUILD)/3_2_repair.odb flow/repair_slvt.tcl $(FLOW_LIB) $(FLOW_SDC),3_2_slvt))
+$(eval $(call openroad_stage,detail_place,$(FLOW_BUILD)/3_2_slvt.odb flow/detail_place.tcl $(FLOW_LIB) $(FLOW_SDC),3_3_place))
 
-# timing by mode at the slow corner, hold at the fast one
+# clock tree and routing
+$(eval $(call openroad_stage,cts,$(FLOW_BUILD)/3_3_place.odb flow/cts.tcl $(FLOW_LIB) $(FLOW_SDC),4_cts))
+$(eval $(call openroad_stage,global_route,$(FLOW_BUILD)/4_cts.odb flow/global_route.tcl $(FLOW_LIB) $(FLOW_SDC),5_1_grt))
+$(eval $(call openroad_stage,detail_route,$(FLOW_BUILD)/5_1_grt.odb flow/detail_route.tcl $(FLOW_LIB),5_2_route))
+$(eval $(call openroad_stage,fill,$(FLOW_BUILD)/5_2_route.odb flow/fill.tcl $(FLOW_LIB),5_3_fill))
+$(eval $(call openroad_stage,final,$(FLOW_BUILD)/5_3_fill.odb flow/final.tcl $(FLOW_LIB),6_final))
+
+# GDS from the final DEF, macros as black boxes
+$(eval $(call stamp,gds,$(FLOW_BUILD)/6_final.odb flow/stream.sh flow/paths.tcl flow/setup.tcl))
+$(FLOW_BUILD)/6_final.gds: $(FLOW_BUILD)/stamps/gds.md5
+	@echo "flow: gds"
+	@set -o pipefail; /usr/bin/time -f "flow: gds took %e s" \
+	    bash flow/stream.sh 2>&1 | tee $(FLOW_BUILD)/logs/gds.log
+
+# One ECO round on the final database with the sign-off parasitics. It
+# rewrites 6_final and the GDS, so the sign-off run must be repeated after it.
+eco:
+	@mkdir -p $(FLOW_BUILD)/logs
+	@set -o pipefail; FLOW_SPEF_DIR=$(SIGNOFF_OUT)/parasitics /usr/bin/time -f "flow: eco took %e s" \
+	    $(RUN_OPENROAD) flow/eco.tcl 2>&1 | tee $(FLOW_BUILD)/logs/eco.log
+	@set -o pipefail; FLOW_FINAL_FROM=6_1_eco $(RUN_OPENROAD) flow/final.tcl 2>&1 | tee $(FLOW_BUILD)/logs/final_eco.log
+	@bash flow/stream.sh 2>&1 | tee $(FLOW_BUILD)/logs/gds_eco.log
+
+# timing by mode at the corners given, setup and hold at each
+define mode_reports
+	@for mode in func bist shift; do for corner in $(2); do \
+	    set -o pipefail; FLOW_STAGE=$(1) FLOW_MODE=$$mode FLOW_CORNER=$$corner $(RUN_OPENROAD) flow/report.tcl 2>&1 \
+	        | tee $(FLOW_BUILD)/logs/report_$(1)_$${mode}_$$corner.log | grep '^report:' || exit 1; \
+	done; done
+endef
+
 flow_report: $(FLOW_BUILD)/3_3_place.odb
-	@for mode in func bist shift; do \
-	    set -o pipefail; FLOW_MODE=$$mode $(OPENROAD) -no_init -threads $(FLOW_THREADS) -exit flow/report.tcl 2>&1 \
-	        | tee $(FLOW_BUILD)/logs/report_$$mode.log | grep '^report:' || exit 1; \
-	done
+	$(call mode_reports,3_3_place,slow)
+
+cts_report: $(FLOW_BUILD)/4_cts.odb
+	$(call mode_reports,4_cts,slow fast)
+	CHECK_DB=$(FLOW_BUILD)/4_cts.odb $(RUN_OPENROAD) scripts/clock_report.tcl 2>&1 | tee $(FLOW_BUILD)/logs/clock_report_4_cts.log
+
+route_report: $(FLOW_BUILD)/5_2_route.odb
+	$(call mode_reports,5_2_route,slow fast)
+
+final_report: $(FLOW_BUILD)/6_final.odb
+	$(call mode_reports,6_final,slow fast)
+	CHECK_DB=$(FLOW_BUILD)/6_final.odb $(RUN_OPENROAD) scripts/clock_report.tcl 2>&1 | tee $(FLOW_BUILD)/logs/clock_report_6_final.log
+	CHECK_DB=$(FLOW_BUILD)/6_final.odb $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl
+	CHECK_DB=$(FLOW_BUILD)/6_final.odb $(OPENROAD) -no_init -exit scripts/check_slvt.tcl
 
 # floorplan, scan and threshold targets
 flow_check: $(FLOW_BUILD)/3_3_place.odb
 	CHECK_DB=$(FLOW_BUILD)/3_3_place.odb $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl
 	CHECK_DB=$(FLOW_BUILD)/3_3_place.odb $(OPENROAD) -no_init -exit scripts/check_slvt.tcl
+	CHECK_DB=$(FLOW_BUILD)/3_3_place.odb CHECK_SCAN_CHAINS=$(FLOW_BUILD)/scan_chains.txt \
+	    $(OPENROAD) -no_init -exit scripts/check_scan.tcl
+
+# views for the integration of the block
+handoff: $(FLOW_BUILD)/6_final.odb $(FLOW_BUILD)/6_final.gds
+	@mkdir -p $(HANDOFF)
+	HANDOFF=$(HANDOFF) bash flow/handoff.sh 2>&1 | tee $(FLOW_BUILD)/logs/handoff.log
 
 FORCE:

@@ -62,8 +62,34 @@ proc apply_dont_use {} {
     }
 }
 
-proc open_stage {name} {
-    read_libraries
+proc free_hold_cells {} {
+    global hold_cells
+    foreach cell $hold_cells {
+        set found [get_lib_cells -quiet */${cell}_ASAP7_75t_*]
+        if {[llength $found]} {
+            unset_dont_use $found
+        }
+    }
+}
+
+# Each endpoint gets at most this many repair passes. Without a limit,
+# repair_timing spent over ten minutes on its first endpoint, a path that no
+# sizing could fix, and had not reached the second.
+set repair_passes 100
+
+proc repair_setup {} {
+    global setup_margin repair_tns_percent repair_passes
+    repair_timing -setup -setup_margin $setup_margin -repair_tns $repair_tns_percent -max_passes $repair_passes
+}
+
+proc repair_hold {} {
+    global hold_margin repair_passes
+    free_hold_cells
+    repair_timing -hold -hold_margin $hold_margin -max_passes $repair_passes
+}
+
+proc open_stage {name {corners {}}} {
+    read_libraries $corners
     read_db [stage_db $name]
     read_constraints
     set_parasitics

@@ -1,7 +1,7 @@
-# Electrical and timing repair after placement
+# Electrical and timing repair after placement, LVT and RVT
 
 source flow/lib.tcl
-open_stage 3_1_gpl
+open_stage 3_1_scan $place_corners
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # tie cells beside their loads, then slew, load and fanout
@@ -13,16 +13,9 @@ estimate_parasitics -placement
 repair_design
 report_slack "after repair_design"
 
-# setup with LVT and RVT, then SLVT only on what still fails
-set limited [get_lib_cells *_ASAP7_75t_$vt_limited]
-set_dont_use $limited
-repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+# setup without SLVT
+set_dont_use [get_lib_cells *_ASAP7_75t_$vt_limited]
+repair_setup
 report_slack "after repair_timing without $vt_limited"
-if {[sta::worst_slack_cmd max] < 0} {
-    unset_dont_use $limited
-    apply_dont_use
-    repair_timing -setup -setup_margin $setup_margin -repair_tns 100
-    report_slack "after repair_timing with $vt_limited"
-}
 
 save_stage 3_2_repair

@@ -40,8 +40,9 @@ foreach master $macro_masters {
     lappend macro_lefs $lef_dir/$master.lef
 }
 
-# corners: slow for setup, fast for hold
+# corners: slow for setup, fast for hold, placement at the slow one alone
 set corners {slow fast}
+set place_corners {slow}
 set corner_lib(slow) [concat [corner_libs SS $vt_tags] $macro_libs]
 set corner_lib(fast) [concat [corner_libs FF $vt_tags] $macro_libs]
 set synth_libs [corner_libs SS {L R}]
@@ -56,6 +57,7 @@ foreach tag $vt_tags {
 set dont_use_common {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* DFFLQN* SDFL* ICG*}
 set dont_use_synth [concat $dont_use_common SDF*]
 set dont_use_place $dont_use_common
+set hold_cells {HB1xp67 HB2xp67 HB3xp67 HB4xp67}
 
 # cells named by the flow
 set tap_cell TAPCELL_ASAP7_75t_$vt_primary
@@ -98,3 +100,21 @@ set north_pin_layers {M5 M7}
 set place_density 0.60
 set setup_margin 0
 set hold_margin 10
+set repair_tns_percent 20
+
+# clock tree
+set macro_clock_pins {clk wclk rclk}
+set clock_root_buffer BUFx12_ASAP7_75t_$vt_primary
+set clock_buffers [list BUFx4_ASAP7_75t_$vt_primary BUFx8_ASAP7_75t_$vt_primary BUFx12_ASAP7_75t_$vt_primary]
+set clock_wire_layer M5
+
+# routing
+set routing_adjustment 0.25
+set route_iterations 64
+
+# streaming
+set cell_gds {}
+foreach tag $vt_tags {
+    lappend cell_gds $platform/gds/asap7sc7p5t_28_${tag}_220121a.gds
+}
+set layer_rc_above {M8 8.4e-3 M9 8.9e-3}

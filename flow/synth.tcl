@@ -18,9 +18,19 @@ set blackboxes {}
 foreach master $macro_masters {
     lappend blackboxes --blackboxed-module $master
 }
-read_slang -D SYNTHESIS --top $design --ignore-assertions {*}$blackboxes {*}$rtl
+set parameters {}
+if {[info exists ::env(FLOW_REORDER_DEPTH)] && $::env(FLOW_REORDER_DEPTH) ne ""} {
+    lappend parameters -G REORDER_DEPTH=$::env(FLOW_REORDER_DEPTH)
+}
+read_slang -D SYNTHESIS --top $design --ignore-assertions {*}$parameters {*}$blackboxes {*}$rtl
 setattr -unset init
 hierarchy -check -top $design
+
+# Keep the BIST broadcast stages and the collars' compare pipelines apart.
+# Their registers have equal inputs in every collar, and merged they left one
+# flop in a south-west collar driving the compare of all 18 across the die.
+yosys proc
+setattr -set keep 1 w:u_mbist_pipe_*.* w:*.u_collar.* %u %ci1 {t:$*dff*} %i
 
 # elaborate and flatten
 synth -top $design -flatten -run :fine -noabc -extra-map $kogge_stone

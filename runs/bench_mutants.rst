@@ -43,8 +43,8 @@ modules are listed below with what each needs.
 === ====================================================== ==============================================
 No. Mutant                                                 What it needs
 === ====================================================== ==============================================
-0   ``reg_slice`` out_load without ``~out_valid_q``, audio  Only the timing of one beat changes under
-    slice 1 of stream 0                                    egress back-pressure
+0   ``reg_slice`` out_load without ``~out_valid_q``,       Only the timing of one beat changes under
+    audio slice 1 of stream 0                              egress back-pressure
 5   Jitter read address bit 7 stuck at 0, stream 1 B       Buffer pointers that pass 255 on every stream
 7   Descriptor ring entry 24 of lane 2 loses its err bit   Truncated packets on every ring entry
 12  Loop filter accumulator bit 7 stuck at 1               A bit-exact check of the frequency word

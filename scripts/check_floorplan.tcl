@@ -233,8 +233,8 @@ foreach inst [$block getInsts] {
 }
 verdict "scan flops" [expr {$scan > 0 && ![llength $plain]}] "$scan scan flops, [llength $plain] plain flops left"
 
-# Chains are judged once stitched: until then every SI loops back to its own
-# flop, perhaps through buffers that repair added.
+# Chains are judged by scripts/check_scan.tcl once stitched. Until then every
+# SI loops back to its own flop, perhaps through buffers that repair added.
 proc si_source {inst} {
     set net [[$inst findITerm SI] getNet]
     for {set depth 0} {$depth < 8 && $net ne "NULL"} {incr depth} {
@@ -259,8 +259,10 @@ foreach inst [$block getInsts] {
 }
 if {$looped == $scan} {
     puts "check: scan chains: not stitched yet, count and lengths are judged on the stitched database"
+} elseif {$looped == 0} {
+    puts "check: scan chains: stitched, count, lengths, lockups and ends are judged by scripts/check_scan.tcl"
 } else {
-    verdict "scan chains" 0 "$looped of $scan scan flops still looped, chain check not written yet"
+    verdict "scan chains" 0 "$looped of $scan scan flops still loop back to themselves after stitching"
 }
 
 if {$misses} {

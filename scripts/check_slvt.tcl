@@ -7,20 +7,22 @@ set limit 28.0
 puts "check_slvt: $database, SLVT at most $limit% of the standard cells"
 read_db $database
 
-# count standard cells by threshold flavour, from the master's name
+# count logic cells by threshold flavour, from the master's name, leaving out
+# taps, fillers and decaps
 set count {}
 set area {}
 set total 0
 set unknown {}
 foreach inst [[ord::get_db_block] getInsts] {
     set master [$inst getMaster]
-    if {[$master isBlock]} continue
+    if {[$master isBlock] || [regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} continue
     if {![regexp {_ASAP7_75t_(SL|L|R|SRAM)$} [$master getName] -> flavour]} {
         lappend unknown [$master getName]
         continue
     }
     dict incr count $flavour
-    dict set area $flavour [expr {[dict exists $area $flavour] ? [dict get $area $flavour] : 0} + [$master getWidth] * [$master getHeight]]
+    set sum [expr {[dict exists $area $flavour] ? [dict get $area $flavour] : 0}]
+    dict set area $flavour [expr {$sum + double([$master getWidth]) * [$master getHeight]}]
     incr total
 }
 if {[llength $unknown]} {

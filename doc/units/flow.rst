@@ -1,10 +1,10 @@
 Implementation flow
 ===================
 
-The block is built from RTL to a placed database by a small Tcl flow on Yosys
-and OpenROAD, with the ASAP7 platform of the installed flow scripts used in
-place. Each stage is a script in ``flow/`` and leaves a database in
-``build/flow/``. You run it from the repository root with ``make``.
+The block is built from RTL to GDS by a small Tcl flow on Yosys, OpenROAD and
+KLayout, with the ASAP7 platform of the installed flow scripts used in place.
+Each stage is a script in ``flow/`` and leaves a database in ``build/flow/``.
+You run it from the repository root with ``make``.
 
 Running the flow
 ----------------
@@ -15,21 +15,43 @@ Target         Stages                                      Result
 synth          Yosys synthesis                             ``1_synth.v``
 floorplan      outline and macros, pins, taps, power grid, ``2_1_floorplan.odb``
                scan flop swap                              to ``2_5_scan.odb``
-global_place   timing-driven global placement              ``3_1_gpl.odb``
-place          repair, detailed placement, timing report   ``3_2_repair.odb``,
-               by mode, floorplan and SLVT checks          ``3_3_place.odb``
+global_place   global placement                            ``3_1_gpl.odb``
+place          scan stitching, repair with LVT and RVT,    ``3_1_scan.odb`` to
+               repair with SLVT, detailed placement,       ``3_3_place.odb``,
+               reports by mode, floorplan, SLVT and scan   ``scan_chains.txt``
+               checks
+cts            clock trees, setup and hold repair, clock   ``4_cts.odb``
+               report
+route          global route with repair, detailed route    ``5_1_grt.odb``,
+                                                           ``5_2_route.odb``
+final          fill, final database, DEF, netlist and GDS  ``5_3_fill.odb``,
+                                                           ``6_final.odb``,
+                                                           ``6_final.gds``
+eco            one repair round on the final database      ``6_1_eco.odb``, then
+               with the sign-off parasitics                ``6_final`` again
+handoff        the views for the hub                       ``build/handoff/``
 ============== =========================================== =====================
 
 A stage runs again only when the content of one of its inputs changes. Each
 stage keeps a hash of its inputs in ``build/flow/stamps/``, and that file is
 rewritten only when the hash moves, so touching a script without changing it
-starts nothing. Logs go to ``build/flow/logs/`` and reports to
-``build/flow/reports/``. ``FLOW_BUILD`` and ``FLOW_RTL`` move the build folder
-and replace the RTL file list, which is how you run the flow on a test top.
-OpenROAD runs with 8 threads.
+starts nothing. Note that ``flow/setup.tcl`` and the flow SDC are inputs of
+every stage, and the setup is an input of synthesis too. Logs go to
+``build/flow/logs/`` and reports to ``build/flow/reports/``.
 
-The targets ``cts``, ``route`` and ``final`` stop with a message until those
-stages are written.
+A few make variables change what is built:
+
+====================== =========================================================
+Variable               Use
+====================== =========================================================
+``FLOW_REORDER_DEPTH`` the top's ``REORDER_DEPTH`` (8 to 32), passed to
+                       ``read_slang -G``; empty keeps the RTL's default
+``FLOW_RTL``           the RTL file list, for a test top or a frozen copy of
+                       the RTL
+``FLOW_BUILD``         the build folder
+``FLOW_THREADS``       OpenROAD threads, 8 by default
+``SIGNOFF_OUT``        the sign-off run whose parasitics ``eco`` reads
+====================== =========================================================
 
 Every stage fails rather than carry on past a fault:
 
@@ -63,7 +85,13 @@ flow      none                                   as func
 The flow itself reads ``flow.sdc``. It leaves the three test pins free, so that
 the scan shift paths are timed and repaired along with the functional ones.
 Their own fanout is timed against the shift period and has no hold check,
-because they only switch while the tester runs both clocks at 10 ns.
+because they only switch while the tester runs both clocks at 10 ns. For the
+same reason the paths from ``scan_in`` and to ``scan_out`` are bounded by the
+shift period in every mode but shift, where they are timed against the
+shift clocks. The ``SDFH`` SI check is timed even with ``scan_en`` held at 0,
+and a chain that starts in ``hclk`` would otherwise be timed from ``scan_in``
+on a ``clk_core`` edge 100 ps before the next ``hclk`` edge, a path that no
+repair can fix.
 
 Clock uncertainty is 24 ps for setup and 8 ps for hold on ``clk_core``, and
 75 ps and 8 ps on ``hclk`` and on both clocks in shift mode. Every cell and net
@@ -91,7 +119,10 @@ AHB: ``hresetn``, ``hsel``, ``haddr`` and so on  hclk     1,000        1,000
 
 Each minimum delay is 0. All port delays count from the mean clock arrival at
 the registers (``at_mean_arrival`` of the sign-off tool's ``sdc.tcl``), which is
-the clock edge itself until the clock tree is built.
+the clock edge itself until the clock tree is built. Outside shift mode the
+scan port paths are also bounded by 10 ns, as the constraints section says.
+The sign-off configuration repeats these budgets for its port checks, with the
+same driver and load, and gives the functional budgets again in shift mode.
 
 Crossings and asynchronous inputs
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -122,6 +153,13 @@ register keeps its name and bit, for example ``u_merge.rd_ptr_q[3]$_SDFF_PP0_``.
 ``DFFHQx4`` has no scan twin and is not used, so every flop becomes a
 ``DFFHQN`` and can be swapped for an ``SDFH``. The reset synchronizers' flops
 keep their asynchronous reset and stay out of scan.
+
+Flat synthesis merges registers whose inputs are equal. The flops of the three
+BIST broadcast stages (``u_mbist_pipe_*``) and of every collar's compare
+pipeline and fail bit are therefore marked ``keep`` before synthesis, so that
+each macro group and each collar keeps its own copy beside its macros. Merged,
+one collar's expected-data flop drove the compares of all 18 collars across
+the die.
 
 Outline
 -------
@@ -201,17 +239,17 @@ have no pins.
 Power grid
 ~~~~~~~~~~
 
-================ ============ ========== ========= ======================
-Layer            Width (um)   Pitch (um) Direction Use
-================ ============ ========== ========= ======================
-M1, M2           0.018        0.54       rails     cell rows
-M5               0.12         5.4        vertical  straps
+================ ============ ========== ========== ======================
+Layer            Width (um)   Pitch (um) Direction  Use
+================ ============ ========== ========== ======================
+M1, M2           0.018        0.54       rails      cell rows
+M5               0.12         5.4        vertical   straps
 M6               0.288        5.4        horizontal straps
-M7               0.544        10.8       vertical  straps
+M7               0.544        10.8       vertical   straps
 M8               1.6          21.6       horizontal straps
-M9               1.6          21.6       vertical  straps, block pins
-M5 (macros)      0.12         2.16       vertical  over each macro
-================ ============ ========== ========= ======================
+M9               1.6          21.6       vertical   straps, block pins
+M5 (macros)      0.12         2.16       vertical   over each macro
+================ ============ ========== ========== ======================
 
 VDD and VSS straps on one layer are spaced as the technology requires for
 their width. Each macro has its own grid of M5 straps across its M4 supply
@@ -232,13 +270,97 @@ Placement
 
 After the power grid, every ``DFFHQN`` is rebuilt in place as the ``SDFH`` of
 the same size and flavour, with ``SE`` on ``scan_en``. Until the chains are
-stitched by location after placement, each ``SI`` loops back to its own
-flop's ``QN``, so that no endpoint is left unconstrained. Global placement is
-timing and routability driven at a target density of 0.60. Repair first fixes
-slew, capacitance and fanout, then setup with LVT and RVT cells only, and only
-if that leaves a violation, once more with SLVT allowed. Detailed placement
-follows, and ``flow_report`` then reports setup in each mode at the slow
+stitched, each ``SI`` loops back to its own flop's ``QN``, so that no endpoint
+is left unconstrained.
+
+Placement, repair and detailed placement load only the slow corner. Global
+placement is driven by wire length at a target density of 0.60, without the
+timing-driven and routability modes. On this netlist the timing-driven mode's
+buffering pass alone ran for longer than the whole stage now takes, and global
+routing judges congestion at its own stage.
+
+The scan chains are stitched right after global placement
+(``flow/scan_stitch.tcl``, stage ``scan_stitch``), so that repair buffers the
+long port legs of the chains and sees the shift paths. The stage writes
+``3_1_scan.odb`` and the chain description ``scan_chains.txt``: 16 chains
+from ``scan_in[i]`` to ``scan_out[i]``, equal to within one flop, each walked
+by location, with a ``DLLx1`` lockup latch wherever a chain passes from
+``hclk`` to ``clk_core`` flops, and no chain ending on a synchronizer's first
+stage.
+
+Repair first fixes slew, capacitance and fanout, then setup with LVT and RVT
+cells only. A second stage, in a session of its own, repairs what still fails
+with SLVT allowed, because a second ``repair_timing`` in the session that had
+barred SLVT placed no SLVT cell at all. Setup repair works on the worst 20% of
+the failing endpoints and gives each at most 100 passes, so that an endpoint
+that no sizing can fix does not hold the stage. Detailed placement follows,
+and ``flow_report`` then reports setup and hold in each mode at the slow
 corner.
+
+Clock tree
+----------
+
+``clk_core`` drives one tree, with each macro's clock pin on the same leaf as
+its collar flops. Before the tree is built, the macro clock pins (``clk``,
+and ``wclk`` and ``rclk`` of the register files) are taken off their net, so
+that the tree builder does not give them a tree of their own. Once the tree is
+built, each pin is connected to the leaf net that clocks most of the flops of
+its own wrapper. ``hclk`` drives a small tree in the north-east corner.
+
+The tree uses LVT buffers (``BUFx12`` at the root, ``BUFx4`` to ``BUFx12``
+below), with clock wires estimated on M5 instead of the platform's average
+clock wire, and without non-default rules. Then the SDC is read again with
+``clock_tree_built`` set, so that the port budgets count from the mean clock
+arrival, setup is repaired at the slow corner and hold at both corners with a
+margin of 10 ps, and the cells are legalized again. Hold repair may use the
+``HB1xp67`` to ``HB4xp67`` delay cells, which are otherwise kept out of the
+netlist with the other ``xp`` cells.
+
+``scripts/clock_report.tcl`` prints the insertion delay (minimum, mean and
+maximum) and the skew of every register clock pin and every macro clock pin,
+by clock, and for each macro its arrival against the flops on its own leaf.
+
+Routing and GDS
+---------------
+
+Global routing uses M2 to M7 for signals, with M1 for pins only, and an
+adjustment of 0.25 on every layer. It is followed by slew, setup and hold
+repair on the routed wires and an incremental reroute of what moved. ASAP7
+has no antenna rules, so ``check_antennas`` only confirms that nothing is
+flagged. Detailed routing runs with 8 threads on the same layers, and the
+stage stops if a net is left unrouted. Its marker count is printed and judged
+at sign-off.
+
+Fill uses the fillers and decaps of the primary flavour (LVT). The final stage
+checks placement, routing and the power grid again and writes
+``6_final.odb``, ``6_final.def`` and ``6_final.v``, the netlist without taps,
+fillers and decaps. ``flow/stream.sh`` streams the DEF to ``6_final.gds`` with
+KLayout and the platform's layer map (pins on datatype 251, labels on 2),
+merging the standard cell GDS of all three flavours. The kit has no GDS for
+the macros, so they stay empty cells, which is allowed for ``fake*`` masters
+only.
+
+ECO
+---
+
+``make eco`` runs one round on ``6_final.odb`` with the parasitics of the last
+sign-off run (``SIGNOFF_OUT``, one SPEF per corner): fillers out, slew, setup
+and hold repair, legalization of the new and resized cells only, fresh wires
+for every net on a changed cell, incremental global route, detailed route,
+fill. It writes ``6_1_eco.odb`` and then rewrites ``6_final`` and the GDS from
+it, so the sign-off run must be repeated afterwards.
+
+Hand-off
+--------
+
+``make handoff`` writes the views that the integration notes list (Hand-off
+views) into
+``build/handoff/``. The Liberty view and the SPEF of each corner are written in
+a session with only that corner loaded, and the timing views are written
+without the input driver (``sdc_timing_view``), which ``write_timing_model``
+would otherwise count into every arc from a port. The BIST description lists
+the 18 macros in ``BIST_RESULT`` bit order with their place, and the west pin
+list gives every west port north to south with its layer and position.
 
 Checks
 ------
@@ -260,21 +382,13 @@ channels                    facing macros abut on pin-free edges or stand at
 pins                        data ports on the west edge on M4 and M6 in fabric
                             order, the rest on the north edge on M5 and M7
 layers                      signal layers up to M7, only VDD and VSS above M7
-scan                        every flop but the reset synchronizers' is an SDFH
+scan                        every flop but the reset synchronizers' is an SDFH,
+                            and no SI loops back to its own flop once stitched
 =========================== ======================================================
 
-``scripts/check_slvt.tcl`` counts the standard cells of each threshold flavour
-and fails if SLVT cells are more than 28% of them. Both read the database named
-by ``CHECK_DB`` and the settings named by ``FLOW_SETUP``.
-
-Clock structure
----------------
-
-The clock tree comes after placement. ``clk_core`` will drive one tree, with
-each macro's clock pin on the same leaf level as its collar flops. Before the
-tree is built, the macros' clock pins are taken off the net, so that the tree
-builder does not give them a separate macro tree, and afterwards they are
-hung on the leaf buffers of their collars. ``hclk`` drives a small tree in the
-north-east corner. Clock wires are estimated on M5, and the SDC is read again
-once the tree is built, so that the port budgets count from the mean clock
-arrival.
+Once the chains are stitched, their count, lengths, lockups and ends are
+judged by ``scripts/check_scan.tcl`` against ``scan_chains.txt``.
+``scripts/check_slvt.tcl`` counts the logic cells of each threshold flavour,
+leaving out taps, fillers and decaps, and fails if SLVT cells are more than
+28% of them. All three read the database named by ``CHECK_DB``, and
+``flow_check`` runs them on ``3_3_place.odb``.

@@ -1,0 +1,96 @@
+# ECO round on the routed database
+
+source flow/lib.tcl
+set spef_dir $::env(FLOW_SPEF_DIR)
+
+# sign-off's parasitics, one file a corner
+read_libraries
+read_db [stage_db 6_final]
+set ::clock_tree_built 1
+read_constraints
+set_parasitics
+apply_dont_use
+foreach corner $corners {
+    set pattern [dict get {slow {*slow* *ss*} fast {*fast* *ff*}} $corner]
+    set found {}
+    foreach glob $pattern {
+        lappend found {*}[glob -nocomplain -directory $spef_dir $glob.spef]
+    }
+    if {[llength $found] != 1} {
+        error "eco: expected one $corner SPEF in $spef_dir, found [llength $found]"
+    }
+    read_spef -corner $corner [lindex $found 0]
+}
+report_slack "before the ECO"
+
+# note where every cell stands, to find the nets that change
+set block [ord::get_db_block]
+foreach inst [$block getInsts] {
+    set before([$inst getName]) [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+
+remove_fillers
+global_route -start_incremental
+
+# slew and load first, then setup at the slow corner and hold at both
+repair_design
+repair_setup
+repair_hold
+
+# Only new and resized cells may move: the rest are locked while they are legalized.
+set locked {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[info exists before($name)] && [lindex $before($name) 0] eq [[$inst getMaster] getName] &&
+        [$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+
+# The wires of every net on a new, resized or moved cell are removed, so that
+# the router connects them afresh.
+set changed {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[info exists before($name)] && $before($name) eq [list [[$inst getMaster] getName] [$inst getLocation]]} continue
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+            dict set changed [$net getName] $net
+        }
+    }
+}
+dict for {name net} $changed {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+}
+puts "eco: [dict size $changed] nets to route again"
+global_route -end_incremental
+
+lassign [split $signal_layers -] bottom top
+detailed_route -bottom_routing_layer $bottom -top_routing_layer $top \
+    -droute_end_iter $route_iterations -output_drc [report_file 6_1_eco.drc.rpt] -verbose 1
+puts "eco: [detailed_route_num_drvs] violations after detailed route"
+if {![design_is_routed]} {
+    error "eco: nets left unrouted"
+}
+
+# fill again and connect the supplies
+set fillers {}
+foreach cell $fill_cells {
+    if {[string match *_ASAP7_75t_$vt_primary $cell]} {
+        lappend fillers $cell
+    }
+}
+filler_placement $fillers
+global_connect
+check_placement -verbose
+
+save_stage 6_1_eco

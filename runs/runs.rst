@@ -1,0 +1,113 @@
+Runs
+====
+
+One row for each run that decided something. Timing is setup at the slow
+corner in the func mode with the flow's placement parasitics, OCV and
+uncertainty, unless the row says otherwise. Figures from the macros'
+typical-only timing view are estimates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 10 16 10 10 8 8 6 10 28
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ps)
+     - TNS (ns)
+     - Hold
+     - Overflow
+     - DRC
+     - Cell area (um2)
+     - Record
+   * - synth-d16
+     - e869a4e
+     - synthesis
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 12,499
+     - ``sizing.rst``: 80,911 logic cells at REORDER_DEPTH 16
+   * - synth-d8
+     - 0962c4a
+     - synthesis
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 12,220
+     - ``sizing.rst``: 79,649 logic cells; depth set to 8
+   * - bench-1
+     - 266e8c7
+     - RTL checks
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ``bench_mutants.rst``: bench and coverage pass; mutants blocked by a
+       Yosys and Verilator part-select fault
+   * - bench-2
+     - 4d84e5c
+     - RTL checks
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ``bench_mutants.rst``: mutants 22 of 30 over all modules
+   * - bench-3
+     - 5d38f8a
+     - RTL checks
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ``bench_mutants.rst``: mutants 27 of 30 and 19 of 20
+   * - place-1
+     - 266e8c7
+     - global placement (stopped)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ``place.rst``: timing-driven global placement too slow
+   * - place-2
+     - 266e8c7
+     - repair (stopped)
+     - -418
+     - -364
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ``place.rst``: one unfixable scan-port path held repair
+   * - place-3
+     - 266e8c7
+     - repair_design
+     - -664
+     - -469
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ``place.rst``: synthesis merged the BIST collars' registers
+   * - place-4
+     - 74b105a
+     - detailed placement
+     - -11.2
+     - -0.10
+     - -10.2 (before the tree)
+     - n/a
+     - n/a
+     - 12,220 (synthesis)
+     - ``place.rst``: BIST registers kept, reset trees rebuilt

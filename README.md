@@ -17,9 +17,40 @@ table (`doc/design_review.rst`) and notes for chip integration
 
 ## Status
 
-STATUS_TEXT
+The block is not signed off. The RTL, the reorder protocol models, the
+self-checking testbench, the constraints of the three modes and the flow
+through detailed placement are complete at full size. The placed design
+meets the placement bar (worst setup slack -11.2 ps at the slow corner in
+func and bist, against -40 ps). Clock tree, routing,
+GDS and the full sign-off run have scripts but have not been run through on
+the full design, so the RTL is not frozen and the outline is provisional.
+Closed items, open items and their causes are in `runs/`.
 
-TARGETS_TABLE
+Figures name the commit and the run (see `runs/runs.rst`). Figures that rest
+on the macros' typical-only timing view are estimates.
+
+| Target | Specification | Measured | Commit, run | State |
+|---|---|---|---|---|
+| Lane throughput | 96 bits per cycle, never stalled | 96.00 | 5d38f8a, bench-3 (`test=workload`) | met |
+| Egress peak | 128 bits per cycle | 128.00 | 5d38f8a, bench-3 | met |
+| First 16 bytes out | at most 16 cycles | 10 | 5d38f8a, bench-3 | met |
+| BIST pass | under 4,000 cycles | 2,571 | 5d38f8a, bench-3 (`test=bist`) | met |
+| Bench, coverage | all runs pass; 90% lines and branches | 12 of 12 runs; coverage passes | 5d38f8a, bench-3 | met |
+| Mutants | 26 of 30, 14 of 20 | 27 of 30, 19 of 20 | 5d38f8a, bench-3 | met |
+| Reorder protocol models | no error or deadlock | 4 configurations pass | e869a4e, `make model` | met |
+| Size | about 50,000 cells (ceiling 100,000) | 79,649 logic cells at REORDER_DEPTH 8 | 0962c4a, synth-d8 | over the estimate, under the ceiling |
+| Utilization | 53% | 53.04% at floorplan, 56.76% placed | 74b105a, place-4 | met at floorplan |
+| Outline | height 1.5 x width | core 182.736 x 274.320 um | place-4 | provisional until RTL freeze |
+| clk_core setup, SS with OCV | 1.25 GHz (0.8 ns) | WNS -11.2 ps at placement, ideal clocks (estimate) | 74b105a, place-4 | open until routed |
+| Hold | 0 ps or better, also at FF | -10.2 ps before the clock tree | 74b105a, place-4 | open |
+| hclk setup | 400 MHz | +373 ps at placement (estimate) | 74b105a, place-4 | open until routed |
+| SLVT share | at most 28% | 1.83% of 89,276 cells | 74b105a, place-4 | met at placement |
+| Scan | 16 chains within 10% | 16 chains of 1,397 to 1,398 flops, 1 lockup | place-4 (`check_scan`) | met |
+| Early sign-off | constraints and taps | lock, placement, exceptions, constrained, sdc pass | place-4 (`runs/early.rst`) | met |
+| Static IR drop | at most 3% per rail | not run | | open |
+| Routing | M1 to M7 signal, M8 and M9 power | not routed | | open |
+| DRC, LVS | clean | not run | | open |
+
 
 ## Building and testing
 
