@@ -122,6 +122,15 @@ cycles, plus the broadcast pipeline (two stages), the read latency (three
 cycles) and the controller's start and end states. The measured figure is in
 the runs table.
 
+Size: the first synthesis of the complete RTL gives 79,649 logic cells and
+12,220 um2 of cells at REORDER_DEPTH 8, and 80,911 cells at 16, against the
+planned estimate of 50,000 (9,500 um2). The depth is set to 8, the value
+nearest the estimate. The largest parts are the SDP header arrays, the audio
+loop registers, the configuration image and status snapshot on both sides of
+the crossing, and the BIST collars with their port registers. The outline
+follows from that area: (12,220 + 14,366) / 0.53 gives a core of 182.736 x
+274.320 um on the row and track grid, 53.04% utilized.
+
 Static IR drop: the specification counts 3 mW for each of the eight 256 x 128
 macros and 1.5 mW for each of the ten 128 x 64 macros, 39 mW in all. The
 sign-off tool adds these figures to the power that the macros' Liberty gives
