@@ -12,7 +12,7 @@ all: place
 
 # checks that CI runs on every landing
 test:
-	signoff run $(CONFIG) -j $(JOBS) --only lock,design,bench,mutants --out build/signoff/test
+	signoff run $(CONFIG) -j $(JOBS) --only lock,design,bench,coverage,mutants --out build/signoff/test
 
 # reorder protocol models, outside CI
 model:

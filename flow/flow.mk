@@ -10,7 +10,7 @@ YOSYS ?= yosys
 KLAYOUT ?= klayout
 SIGNOFF_OUT ?= build/signoff/dptun_rx
 HANDOFF ?= build/handoff
-export FLOW_BUILD FLOW_RTL FLOW_REORDER_DEPTH
+export FLOW_BUILD FLOW_RTL FLOW_REORDER_DEPTH FLOW_THREADS
 export TMPDIR ?= /tmp
 
 FLOW_LIB := flow/setup.tcl flow/lib.tcl

@@ -4,7 +4,8 @@
 set design dptun_rx
 set build_dir [expr {[info exists ::env(FLOW_BUILD)] ? $::env(FLOW_BUILD) : "build/flow"}]
 set flow_sdc [expr {[info exists ::env(FLOW_SDC)] ? $::env(FLOW_SDC) : "constraints/flow.sdc"}]
-set threads 8
+# threads of every OpenROAD run, pinned so that runs repeat exactly
+set threads [expr {[info exists ::env(FLOW_THREADS)] ? $::env(FLOW_THREADS) : 8}]
 
 # platform
 set platform $::env(FLOW_HOME)/platforms/asap7
@@ -80,7 +81,7 @@ set kogge_stone $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
 # floorplan, core outline fixed once the RTL is frozen (width and height in um)
 set utilization 0.53
 set aspect 1.5
-set core_fixed {}
+set core_fixed {182.736 274.320}
 set core_margin 2.16
 set snap_x 0.432
 set snap_y 2.16

@@ -62,7 +62,7 @@ which is the project's sign-off. rumur (a Debian package) is needed only for
 
 | Command | What it does |
 |---|---|
-| `make test` | The test command: `signoff run signoff/dptun_rx.toml --only lock,design,bench,mutants` |
+| `make test` | The test command: `signoff run signoff/dptun_rx.toml --only lock,design,bench,coverage,mutants` |
 | `make place` | Synthesis, floorplan, pins, taps, power grid, scan swap, global placement, scan stitch, repair and detailed placement, with timing reports by mode and the floorplan checks |
 | `make early` | `signoff run --early` on the placed database |
 | `make check-floorplan`, `make check-slvt`, `make xcheck` | Own checks: floorplan and scan targets, SLVT share, four-state simulation after reset |
