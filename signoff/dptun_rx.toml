@@ -96,5 +96,52 @@ what = "latch"
 names = ["scan_lockup_*"]
 reason = "a DLLx1 lockup latch holds the scan data for half a cycle where a chain passes from one clock domain to the other"
 
+# AHB-Lite pins that a register slave does not need (doc/interface.rst, AHB port)
+[[allow]]
+what = "unread_input"
+names = ["hburst*", "hprot*", "htrans[0]"]
+reason = "the register slave takes every burst beat as a single transfer and checks no protection; htrans[1] alone tells NONSEQ and SEQ from IDLE and BUSY, which get an OKAY without effect"
+
+[[allow]]
+what = "constant_output"
+names = ["hresp"]
+reason = "the register slave never signals an error, so hresp is always OKAY (0), as the interface specification states"
+
+# clock-domain crossings and asynchronous inputs
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n"]
+to = ["u_core_rst_sync.stage", "u_crst_hclk_sync.stage"]
+reason = "the core reset asserts asynchronously and is released through a two-flop synchronizer in each clock domain"
+
+[[crossing]]
+scheme = "reset"
+from = ["hresetn"]
+to = ["u_hrst_core_sync.stage"]
+reason = "the register bank's reset reaches the core only through a two-flop release synchronizer on clk_core"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["mbist_start"]
+to = ["u_mbist.pin_sync.meta"]
+reason = "the BIST start pin is asynchronous; a two-flop synchronizer on clk_core takes it, and the controller acts on its rising edge"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.image_link.req_q", "u_regs.image_link.ack_q", "u_regs.status_link.req_q", "u_regs.status_link.ack_q", "u_regs.slave.bist_toggle_q"]
+reason = "request and acknowledge levels of the two four-phase handshakes, and the BIST start toggle, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.image_link.hold_q", "u_regs.image_link.hold_rx_en_q"]
+to = ["u_regs.image_link.image_q", "u_regs.image_link.rx_en_q"]
+reason = "the configuration image is held on hclk while the request is out and captured on clk_core only under the clock gate and enable that the synchronized request opens"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.status_link.snap_q"]
+to = ["u_regs.status_link.copy_q"]
+reason = "the status snapshot is held on clk_core while the request is out and copied on hclk only under the clock gate that the synchronized request opens"
+
 [power]
 mode = "func"
