@@ -8,9 +8,8 @@ if {![grt::have_routes]} {
     error "[stage_db 5_1_grt] holds no global route"
 }
 
-lassign [split $signal_layers -] bottom top
-detailed_route -bottom_routing_layer $bottom -top_routing_layer $top \
-    -droute_end_iter $route_iterations -output_drc [report_file 5_2_route.drc.rpt] -verbose 1
+# the layers come from set_routing_layers
+detailed_route -droute_end_iter $route_iterations -output_drc [report_file 5_2_route.drc.rpt] -verbose 1
 
 # Stop on an open net. Markers are counted here and judged at sign-off.
 set markers [detailed_route_num_drvs]

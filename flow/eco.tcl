@@ -6,6 +6,7 @@ set spef_dir $::env(FLOW_SPEF_DIR)
 # sign-off's parasitics, one file a corner
 read_libraries
 read_db [stage_db 6_final]
+set_routing_layers -signal $signal_layers -clock $clock_layers
 set ::clock_tree_built 1
 read_constraints
 set_parasitics
@@ -74,9 +75,8 @@ dict for {name net} $changed {
 puts "eco: [dict size $changed] nets to route again"
 global_route -end_incremental
 
-lassign [split $signal_layers -] bottom top
-detailed_route -bottom_routing_layer $bottom -top_routing_layer $top \
-    -droute_end_iter $route_iterations -output_drc [report_file 6_1_eco.drc.rpt] -verbose 1
+# the layers come from set_routing_layers
+detailed_route -droute_end_iter $route_iterations -output_drc [report_file 6_1_eco.drc.rpt] -verbose 1
 puts "eco: [detailed_route_num_drvs] violations after detailed route"
 if {![design_is_routed]} {
     error "eco: nets left unrouted"
