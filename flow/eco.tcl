@@ -83,13 +83,7 @@ if {![design_is_routed]} {
 }
 
 # fill again and connect the supplies
-set fillers {}
-foreach cell $fill_cells {
-    if {[string match *_ASAP7_75t_$vt_primary $cell]} {
-        lappend fillers $cell
-    }
-}
-filler_placement $fillers
+filler_placement $fill_cells
 global_connect
 check_placement -verbose
 

@@ -3,14 +3,9 @@
 source flow/lib.tcl
 read_db [stage_db 5_2_route]
 
-# fill every row gap with the primary flavour's fillers and decaps
-set fillers {}
-foreach cell $fill_cells {
-    if {[string match *_ASAP7_75t_$vt_primary $cell]} {
-        lappend fillers $cell
-    }
-}
-filler_placement $fillers
+# Fill every row gap with fillers and decaps. Each gap takes the flavour of
+# its neighbours, so all three flavours are offered (DPL-0050 otherwise).
+filler_placement $fill_cells
 global_connect
 check_placement -verbose
 

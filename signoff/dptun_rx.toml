@@ -34,6 +34,17 @@ sdc = ["constraints/bist.sdc"]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
 
+# outline fixed at RTL freeze: core 182.736 x 274.320 um, die 187.056 x 278.640 um
+[[goal]]
+figure = "core_area_um2"
+min = 50127.6
+max = 50128.7
+
+[[goal]]
+figure = "die_area_um2"
+min = 52120.8
+max = 52121.8
+
 # fabric driver and load on every port, as in the SDC
 [[timing.port]]
 name = "*"
