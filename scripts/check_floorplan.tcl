@@ -39,7 +39,7 @@ proc property {name} {
 
 # utilization: the outline comes from the synthesized area, within 0.5 points
 # of the target after snapping. Placement adds taps, scan and repair cells, which
-# may take it up by at most 12 points.
+# may take it up by at most 12 points. Fillers and decaps are not counted.
 set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
 set cell_area [property flow_cell_area_um2]
 set macro_area [property flow_macro_area_um2]
@@ -49,6 +49,7 @@ verdict "utilization at floorplan" [expr {abs($planned - 100 * $utilization) <= 
 set placed_area 0.0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
+    if {[regexp {^(FILLER|DECAP)} [$master getName]]} continue
     set placed_area [expr {$placed_area + [um [$master getWidth]] * [um [$master getHeight]]}]
 }
 set placed [expr {100.0 * $placed_area / $core_area}]
@@ -193,13 +194,14 @@ set high_wires {}
 foreach net [$block getNets] {
     if {[$net getSigType] in {POWER GROUND}} continue
     set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        foreach shape [odb::dbWire_getShapes $wire] {
-            if {[$shape isVia]} continue
-            if {[[$shape getTechLayer] getRoutingLevel] > 7} {
-                lappend high_wires [$net getName]
-                break
-            }
+    if {$wire eq "NULL"} continue
+    set decoder [odb::dbWireDecoder]
+    $decoder begin $wire
+    while {[$decoder next] != $odb::dbWireDecoder_END_DECODE} {
+        set layer [$decoder getLayer]
+        if {$layer ne "NULL" && [$layer getRoutingLevel] > 7} {
+            lappend high_wires [$net getName]
+            break
         }
     }
 }
