@@ -55,6 +55,18 @@ foreach entry $macro_pins {
     puts "cts: [[$iterm getInst] getName]/[[$iterm getMTerm] getName] on $best with [dict get $count $best] of [llength $collar] collar flops"
 }
 
+# A leaf that also drives a macro clock pin reached 76 ps of slew at its flops
+# at the typical corner (60 allowed), so the largest buffer drives it.
+set leaf_buffer [[ord::get_db] findMaster $macro_leaf_buffer]
+foreach entry $macro_pins {
+    set iterm [lindex $entry 0]
+    foreach driver [[$iterm getNet] getITerms] {
+        if {[$driver isOutputSignal] && [[$driver getInst] getMaster] ne $leaf_buffer} {
+            [$driver getInst] swapMaster $leaf_buffer
+        }
+    }
+}
+
 # port budgets now count from the mean clock arrival
 set ::clock_tree_built 1
 read_constraints

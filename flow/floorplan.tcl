@@ -129,13 +129,21 @@ foreach stream {0 1 2 3} {
 }
 set jitter_uy [expr {[lindex $jitter_rows 0] + $jitter_h}]
 
-# SDP stores, one abutted column beside the west band, pins facing east
+# SDP stores, one column beside the west band, pins facing east
 set sdp_x [expr {$core_lx + $west_band}]
+set sdp_pitch [expr {$sdp_h + $macro_stack_gap}]
 foreach stream {0 1 2 3} {
-    put_macro [dict get $sdp "$stream "] $sdp_x [expr {$core_ly + (3 - $stream) * $sdp_h}] MY
+    put_macro [dict get $sdp "$stream "] $sdp_x [expr {$core_ly + (3 - $stream) * $sdp_pitch}] MY
 }
 set sdp_ux [expr {$sdp_x + $sdp_w}]
-set sdp_uy [expr {$core_ly + 4 * $sdp_h}]
+set sdp_uy [expr {$core_ly + 3 * $sdp_pitch + $sdp_h}]
+
+# keep cells out of the gaps in the column
+for {set row 1} {$row < 4} {incr row} {
+    set gap_ly [expr {$core_ly + $row * $sdp_pitch - $macro_stack_gap}]
+    odb::dbBlockage_create $block [expr {round($sdp_x * $dbu)}] [expr {round($gap_ly * $dbu)}] \
+        [expr {round($sdp_ux * $dbu)}] [expr {round(($gap_ly + $macro_stack_gap) * $dbu)}]
+}
 
 # check the arrangement against the outline
 set misfits {}

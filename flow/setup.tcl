@@ -87,6 +87,9 @@ set snap_x 0.432
 set snap_y 2.16
 set macro_area_planned 14366.0
 set macro_channel 14.0
+# Stacked macros stand two rows apart: the SRAMs' lowest pins lie 48 nm above
+# their bottom edge, which M4 spacing to the abutting macro's obstruction fails.
+set macro_stack_gap 0.54
 set west_band 30.0
 set reorder_offset 30.0
 set macro_halo 2.0
@@ -108,6 +111,7 @@ set macro_clock_pins {clk wclk rclk}
 set clock_root_buffer BUFx12_ASAP7_75t_$vt_primary
 set clock_buffers [list BUFx4_ASAP7_75t_$vt_primary BUFx8_ASAP7_75t_$vt_primary BUFx12_ASAP7_75t_$vt_primary]
 set clock_wire_layer M5
+set macro_leaf_buffer BUFx16f_ASAP7_75t_$vt_primary
 
 # routing
 set routing_adjustment 0.25

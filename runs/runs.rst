@@ -111,3 +111,14 @@ typical-only timing view are estimates.
      - n/a
      - 12,220 (synthesis)
      - ``place.rst``: BIST registers kept, reset trees rebuilt
+   * - pass-1
+     - 95d2d24
+     - sign-off (sign-off's parasitics)
+     - -12.1
+     - -0.23
+     - -0.24 (FF)
+     - 0
+     - 0 judged; 3 routing markers
+     - 16,830
+     - ``pass1.rst``: first full pass to GDS and sign-off; routing, slack,
+       clocks and electrical fail

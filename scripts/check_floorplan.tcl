@@ -88,6 +88,9 @@ verdict "macro orientation" [expr {![llength $bad_orient]}] \
     [expr {[llength $bad_orient] ? "pins not on a side edge: [lrange $bad_orient 0 3]" : "every macro R0 or MY, pins on a side edge"}]
 
 set channel [expr {round($macro_channel * $dbu)}]
+set stack_gap [expr {round($macro_stack_gap * $dbu)}]
+# place_macro snaps each origin to the placement grid
+set snap_allowance [expr {round(0.05 * $dbu)}]
 set edge_misses {}
 foreach inst $macros {
     set box [$inst getBBox]
@@ -101,7 +104,8 @@ foreach inst $macros {
 verdict "macros from core edges" [expr {![llength $edge_misses]}] \
     [expr {[llength $edge_misses] ? [join [lrange $edge_misses 0 3] {, }] : "each flush or at least $macro_channel um away"}]
 
-# Facing macros either abut on pin-free edges or leave a channel of at least 14 um.
+# Side by side, macros either abut on pin-free edges or leave a channel of at
+# least 14 um. Stacked, they stand the stack gap apart or leave a channel.
 set channel_misses {}
 set pin_channels 0
 foreach first $macros {
@@ -133,14 +137,14 @@ foreach first $macros {
         }
         if {$overlap_x > 0 && [$b yMin] >= [$a yMax]} {
             set gap [expr {[$b yMin] - [$a yMax]}]
-            if {$gap != 0 && $gap < $channel} {
+            if {$gap < $channel && $gap < $stack_gap - $snap_allowance} {
                 lappend channel_misses "[$first getName] to [$second getName] [format %.3f [um $gap]] um vertically"
             }
         }
     }
 }
 verdict "channels between macros" [expr {![llength $channel_misses]}] \
-    [expr {[llength $channel_misses] ? [join [lrange $channel_misses 0 3] {, }] : "$pin_channels shared pin channels, every gap 0 or at least $macro_channel um"}]
+    [expr {[llength $channel_misses] ? [join [lrange $channel_misses 0 3] {, }] : "$pin_channels shared pin channels, every gap 0, about $macro_stack_gap um stacked, or at least $macro_channel um"}]
 verdict "shared pin channels" [expr {$pin_channels == 7}] "$pin_channels pairs face one channel, 7 expected (3 reorder, 4 jitter)"
 
 # pins: sides and fabric order

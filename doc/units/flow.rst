@@ -178,8 +178,10 @@ to 2.16 um (eight rows, 45 M4 tracks). A margin of 2.16 um separates the core
 from the die edge, so that the pins on the die edge stay clear of the straps.
 The floorplan step prints the result and writes it to
 ``reports/floorplan.txt``, and stores the cell and macro areas in the
-database for the floorplan check. Once the RTL is frozen, set ``core_fixed``
-in ``flow/setup.tcl`` to the recorded width and height.
+database for the floorplan check. The RTL is frozen, and ``core_fixed`` in
+``flow/setup.tcl`` holds the outline that this rule gave for the frozen RTL
+(12,219.8 um2 of cells and 14,365.8 um2 of macros): a core of 182.736 x
+274.320 um, 53.04%, in a die of 187.056 x 278.640 um.
 
 Floorplan
 ---------
@@ -202,8 +204,11 @@ is, towards the macros.
   their collar flops and hold buffers. The rows are 14 um apart, and a soft
   placement blockage keeps that gap free of logic, because it has no pins and
   would only crowd the channel mouths.
-* The four SDP stores stand in one abutted column (MY, pins east) against the
-  west band at the south edge, stream 0 at the top, near the SDP egress pins.
+* The four SDP stores stand in one column (MY, pins east) against the west
+  band at the south edge, stream 0 at the top, near the SDP egress pins. They
+  stand 0.54 um (two rows) apart, under a hard placement blockage, because
+  each store's lowest pin starts 48 nm above its bottom edge and an abutted
+  store's obstruction breaks M4 spacing there.
 * The north-east corner, east of the reorder row and north of the jitter rows,
   holds the AHB registers, the crossings, the BIST controller and the DPLL
   filter, under the north pins.
@@ -305,7 +310,10 @@ its collar flops. Before the tree is built, the macro clock pins (``clk``,
 and ``wclk`` and ``rclk`` of the register files) are taken off their net, so
 that the tree builder does not give them a tree of their own. Once the tree is
 built, each pin is connected to the leaf net that clocks most of the flops of
-its own wrapper. ``hclk`` drives a small tree in the north-east corner.
+its own wrapper, and the buffer of that leaf becomes a ``BUFx16f``: with the
+tree's ``BUFx8`` the flops on those leaves reached 76 ps of clock slew at the
+typical corner, where 60 ps is allowed. ``hclk`` drives a small tree in the
+north-east corner.
 
 The tree uses LVT buffers (``BUFx12`` at the root, ``BUFx4`` to ``BUFx12``
 below), with clock wires estimated on M5 instead of the platform's average
@@ -325,13 +333,16 @@ Routing and GDS
 
 Global routing uses M2 to M7 for signals, with M1 for pins only, and an
 adjustment of 0.25 on every layer. It is followed by slew, setup and hold
-repair on the routed wires and an incremental reroute of what moved. ASAP7
+repair on the routed wires and an incremental reroute of what moved. Before
+global routing, every port that switches gets a ``BUFx2`` beside its pin, so
+that the fabric's driver and load see one known cell. ASAP7
 has no antenna rules, so ``check_antennas`` only confirms that nothing is
 flagged. Detailed routing runs with 8 threads on the same layers, and the
 stage stops if a net is left unrouted. Its marker count is printed and judged
 at sign-off.
 
-Fill uses the fillers and decaps of the primary flavour (LVT). The final stage
+Fill uses the fillers and decaps of all three flavours, because each gap
+takes the flavour of its neighbours. The final stage
 checks placement, routing and the power grid again and writes
 ``6_final.odb``, ``6_final.def`` and ``6_final.v``, the netlist without taps,
 fillers and decaps. ``flow/stream.sh`` streams the DEF to ``6_final.gds`` with
@@ -344,11 +355,14 @@ ECO
 ---
 
 ``make eco`` runs one round on ``6_final.odb`` with the parasitics of the last
-sign-off run (``SIGNOFF_OUT``, one SPEF per corner): fillers out, slew, setup
-and hold repair, legalization of the new and resized cells only, fresh wires
+sign-off run (``SIGNOFF_OUT``, one SPEF per corner): fillers out, a
+``BUFx16f`` on each leaf that carries a macro clock pin, slew, setup and hold
+repair, legalization of the new and resized cells only, fresh wires
 for every net on a changed cell, incremental global route, detailed route,
 fill. It writes ``6_1_eco.odb`` and then rewrites ``6_final`` and the GDS from
-it, so the sign-off run must be repeated afterwards.
+it, so the sign-off run must be repeated afterwards. Setup is repaired to a
+15 ps margin, because this session, with sign-off's parasitics, read the worst
+port path 11 ps better than sign-off did (-0.8 ps against -12.1 ps).
 
 Hand-off
 --------
@@ -377,8 +391,10 @@ utilization as placed       cells, taps and macros at most 65% of the core
 core aspect                 height / width = 1.5 within 1%
 macros                      18, each R0 or MY, flush with a core edge or 14 um
                             from it
-channels                    facing macros abut on pin-free edges or stand at
-                            least 14 um apart, 7 shared pin channels
+channels                    side by side, macros abut on pin-free edges or
+                            stand at least 14 um apart; stacked, they stand
+                            the 0.54 um stack gap or 14 um apart; 7 shared
+                            pin channels
 pins                        data ports on the west edge on M4 and M6 in fabric
                             order, the rest on the north edge on M5 and M7
 layers                      signal layers up to M7, only VDD and VSS above M7

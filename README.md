@@ -8,7 +8,7 @@ streams, and audio paced by a digital PLL and 40-bit NCO per stream. It has
 AHB-Lite registers, memory BIST over its 18 SRAM macros and 16 scan chains.
 It is one flat block in ASAP7 at 1.25 GHz.
 
-![placed floorplan](runs/layout.png)
+![routed layout](runs/layout.png)
 
 The specification is in `doc/`: the plan with its floorplan and clocking
 (`doc/plan.rst`), the ports and registers (`doc/interface.rst`), the review
@@ -17,40 +17,49 @@ table (`doc/design_review.rst`) and notes for chip integration
 
 ## Status
 
-The block is not signed off. The RTL, the reorder protocol models, the
-self-checking testbench, the constraints of the three modes and the flow
-through detailed placement are complete at full size. The placed design
-meets the placement bar (worst setup slack -11.2 ps at the slow corner in
-func and bist, against -40 ps). Clock tree, routing,
-GDS and the full sign-off run have scripts but have not been run through on
-the full design, so the RTL is not frozen and the outline is provisional.
-Closed items, open items and their causes are in `runs/`.
+The block is not signed off. The RTL is frozen: `rtl/` has not changed since
+commit 4d84e5c, and the outline is fixed at a core of 182.736 x 274.320 um
+(die 187.056 x 278.640 um), which 53% utilization of the frozen RTL's
+12,219.8 um2 of cells and 14,365.8 um2 of macros gives at height 1.5 x width.
+
+The full design has been through every stage to GDS and one whole sign-off
+run (pass-1, `runs/pass1.rst`). That run passed 24 checks and failed four:
+routing (3 M4 spacing markers where the SDP stores abut), slack (setup
+-12.1 ps at the slow corner, hold -0.24 ps at the fast corner), clocks (clock
+slew up to 75.9 ps at 66 flops, 60 allowed) and electrical (9 pins at
+0.3325 ns, 0.32 allowed). Each miss stands in `signoff/pending`. The stack gap
+in the floorplan and the clock leaf buffers are in the scripts for the next
+pass; the timing and slew misses go to the ECO round.
 
 Figures name the commit and the run (see `runs/runs.rst`). Figures that rest
-on the macros' typical-only timing view are estimates.
+on the macros' typical-only timing view are estimates, and so are power and
+IR drop.
 
 | Target | Specification | Measured | Commit, run | State |
 |---|---|---|---|---|
-| Lane throughput | 96 bits per cycle, never stalled | 96.00 | 5d38f8a, bench-3 (`test=workload`) | met |
-| Egress peak | 128 bits per cycle | 128.00 | 5d38f8a, bench-3 | met |
-| First 16 bytes out | at most 16 cycles | 10 | 5d38f8a, bench-3 | met |
-| BIST pass | under 4,000 cycles | 2,571 | 5d38f8a, bench-3 (`test=bist`) | met |
-| Bench, coverage | all runs pass; 90% lines and branches | 12 of 12 runs; coverage passes | 5d38f8a, bench-3 | met |
-| Mutants | 26 of 30, 14 of 20 | 27 of 30, 19 of 20 | 5d38f8a, bench-3 | met |
+| Lane throughput | 96 bits per cycle, never stalled | 96.00 | 95d2d24, pass-1 (`test=workload`) | met |
+| Egress peak | 128 bits per cycle | 128.00 | 95d2d24, pass-1 | met |
+| First 16 bytes out | at most 16 cycles | 10 | 95d2d24, pass-1 | met |
+| BIST pass | under 4,000 cycles | 2,571 | 95d2d24, pass-1 (`test=bist`) | met |
+| Bench, coverage | all runs pass; 90% lines and branches | 12 of 12 runs, also on both netlists; 100% lines, 99.7% branches | 95d2d24, pass-1 | met |
+| Mutants | 85% of 30, 70% of 20 | 90%, 95% | 95d2d24, pass-1 | met |
 | Reorder protocol models | no error or deadlock | 4 configurations pass | e869a4e, `make model` | met |
-| Size | about 50,000 cells (ceiling 100,000) | 79,649 logic cells at REORDER_DEPTH 8 | 0962c4a, synth-d8 | over the estimate, under the ceiling |
-| Utilization | 53% | 53.04% at floorplan, 56.76% placed | 74b105a, place-4 | met at floorplan |
-| Outline | height 1.5 x width | core 182.736 x 274.320 um | place-4 | provisional until RTL freeze |
-| clk_core setup, SS with OCV | 1.25 GHz (0.8 ns) | WNS -11.2 ps at placement, ideal clocks (estimate) | 74b105a, place-4 | open until routed |
-| Hold | 0 ps or better, also at FF | -10.2 ps before the clock tree | 74b105a, place-4 | open |
-| hclk setup | 400 MHz | +373 ps at placement (estimate) | 74b105a, place-4 | open until routed |
-| SLVT share | at most 28% | 1.83% of 89,276 cells | 74b105a, place-4 | met at placement |
-| Scan | 16 chains within 10% | 16 chains of 1,397 to 1,398 flops, 1 lockup | place-4 (`check_scan`) | met |
-| Early sign-off | constraints and taps | lock, placement, exceptions, constrained, sdc pass | place-4 (`runs/early.rst`) | met |
-| Static IR drop | at most 3% per rail | not run | | open |
-| Routing | M1 to M7 signal, M8 and M9 power | not routed | | open |
-| DRC, LVS | clean | not run | | open |
-
+| Size | about 50,000 cells (ceiling 100,000) | 85,744 synthesized, 79,170 logic cells at REORDER_DEPTH 8 | 95d2d24, pass-1 | over the estimate, under the ceiling |
+| Utilization | 53% | 53.04% at floorplan, 62.71% routed | 95d2d24, pass-1 | met at floorplan |
+| Outline | height 1.5 x width, fixed at RTL freeze | core 182.736 x 274.320 um | 95d2d24, pass-1 | fixed |
+| clk_core setup, SS with OCV | 1.25 GHz (0.8 ns) | WNS -12.1 ps, 46 endpoints (estimate) | 95d2d24, pass-1 | open |
+| Hold, every mode and corner | 0 ps or better | -0.24 ps at one macro pin, FF (estimate) | 95d2d24, pass-1 | open |
+| hclk setup | 400 MHz | met (estimate) | 95d2d24, pass-1 | met |
+| Clock slew at flops, TT | at most 60 ps | 75.9 ps at 66 pins | 95d2d24, pass-1 | open |
+| Port register skew | 40 ps (clk_core) | 18.7 ps | 95d2d24, pass-1 | met |
+| Slew, capacitance | Liberty and SDC limits | 9 pins at 0.3325 ns (0.32) | 95d2d24, pass-1 | open |
+| SLVT share | at most 28% | 2.94% of 108,176 cells | 95d2d24, pass-1 (`check_slvt`) | met |
+| Scan | 16 chains within 10%, shift simulated | 1,397 to 1,398 flops, 1 lockup; all 16 shift | 95d2d24, pass-1 (`check_scan`, `scan_sim`) | met |
+| Power, workload | | 160.6 mW, macros 122.1 mW (estimate) | 95d2d24, pass-1 | recorded |
+| Static IR drop | at most 3% per rail | VDD 2.37%, VSS 2.58% (estimate) | 95d2d24, pass-1 | met |
+| Routing | M1 to M7 signal, M8 and M9 power | no overflow; 3 M4 spacing markers | 95d2d24, pass-1 | open |
+| DRC, LVS | no class beyond a stock block's | DRC 0 judged markers, LVS 7 of 7 | 95d2d24, pass-1 | met |
+| Equivalence, crossings | proved, every crossing listed | equiv 6 of 6, 758 crossings listed | 95d2d24, pass-1 | met |
 
 ## Building and testing
 
@@ -69,6 +78,7 @@ which is the project's sign-off. rumur (a Debian package) is needed only for
 | `make unit` | Unit testbenches |
 | `make model` | Murphi models of the reorder protocol (outside CI) |
 | `make cts route final` | Clock tree, routing, fill, final database and GDS |
+| `make eco` | One repair round on the final database with the last sign-off run's parasitics, then the final database and GDS again |
 | `make handoff` | GDS, LEF, Liberty, netlist, SPEF, SDC, scan, BIST and pin views in `build/handoff/` |
 | `make signoff` | Every stage from a clean checkout, then the full `signoff run` and the own checks |
 
