@@ -45,8 +45,13 @@ Stages
 Most of the global-route stage and a third of detailed routing are pin
 access. The clock tree's root net got its own H-tree and each clock gate a
 local tree. The macro clock pins hang on the leaf that clocks most of their
-collar flops, and arrive 6 to 66 ps after those flops (the routed figures are
-in the clock report of the final database).
+collar flops. Sign-off puts the mean clk_core arrival at 424 ps (SS), 318 ps
+(TT) and 259 ps (FF). The own clock report on the final database, with
+OpenROAD's extraction at the slow corner, spreads the clk_core flops from 253
+to 346 ps (93 ps) and the hclk flops from 175 to 207 ps, and reads every
+macro clock pin at the arrival of the flops on its leaf. Its latencies are
+about 120 ps below sign-off's. That difference has not been explained, so
+the report's absolute figures are not relied on.
 
 Sign-off
 --------
