@@ -136,8 +136,28 @@ with sign-off's parasitics, read the worst of them at -0.8 ps instead of
 -12.1 ps, so the ECO repairs setup to a 15 ps margin. Hold (-0.24 ps at one
 macro data pin) and the nine slow-corner slew pins go to the same round.
 
-The ECO round (``make eco``, eco-1) was run on the routed database with the
-sign-off parasitics; its result and sign-off are in the runs table.
+ECO round (eco-1)
+-----------------
+
+The ECO script ran on the routed database with the sign-off parasitics of
+pass-1. Its repairs were the same in both attempts: 24 macro-clock leaves to
+``BUFx16f``, 11 buffers on 6 slew nets, 342 cells resized (337 by flavour)
+and 214 hold buffers, after which the flow read setup at +11.6 ps against
+its 15 ps margin and hold at +9.8 ps against 10. Detailed routing did not
+finish::
+
+    eco: 1319 nets to route again
+    [ERROR DRT-1231] Pin u_lane2.u_desc.g_entry\[16\].entry_q\[8\]$_DFF_P_/SE does not have access point
+    [ERROR DRT-1231] Pin u_reorder_mem_l1_hi.rdata_q\[27\]$_DFFE_PP_/SI does not have access point
+    Error: eco.tcl, 96 DRT-1231
+
+A second attempt also took the wires off every net of every cell within
+1 um of a changed one (18,651 nets in all). The same scan-enable pin lost its
+access point again, nine minutes into the first routing pass, so the old
+wires beside it are not the cause. That attempt was not kept. The next step
+is to look at what legalization put beside that flop, then to finish the
+round and run sign-off on its result. The database of pass-1 stands
+unchanged.
 
 Not run or not judged
 ---------------------

@@ -122,3 +122,14 @@ typical-only timing view are estimates.
      - 16,830
      - ``pass1.rst``: first full pass to GDS and sign-off; routing, slack,
        clocks and electrical fail
+   * - eco-1
+     - fd36eaa
+     - ECO detailed route (stopped)
+     - +11.6 (flow)
+     - n/a
+     - +9.8 (flow)
+     - n/a
+     - n/a
+     - n/a
+     - ``pass1.rst``: repairs done, detailed route stopped on DRT-1231 at a
+       scan-enable pin, twice

@@ -29,7 +29,10 @@ routing (3 M4 spacing markers where the SDP stores abut), slack (setup
 slew up to 75.9 ps at 66 flops, 60 allowed) and electrical (9 pins at
 0.3325 ns, 0.32 allowed). Each miss stands in `signoff/pending`. The stack gap
 in the floorplan and the clock leaf buffers are in the scripts for the next
-pass; the timing and slew misses go to the ECO round.
+pass. The ECO round for the timing and slew misses did its repairs but its
+detailed route stopped on a pin without access point (DRT-1231), so pass-1's
+database stands. `make signoff` has not yet been run end to end from a clean
+checkout; pass-1 ran its stages and the sign-off one after another.
 
 Figures name the commit and the run (see `runs/runs.rst`). Figures that rest
 on the macros' typical-only timing view are estimates, and so are power and
