@@ -153,11 +153,15 @@ finish::
 
 A second attempt also took the wires off every net of every cell within
 1 um of a changed one (18,651 nets in all). The same scan-enable pin lost its
-access point again, nine minutes into the first routing pass, so the old
-wires beside it are not the cause. That attempt was not kept. The next step
-is to look at what legalization put beside that flop, then to finish the
-round and run sign-off on its result. The database of pass-1 stands
-unchanged.
+access point again, nine minutes into the first routing pass. That attempt
+was not kept. After the round's legalization, the cells within 1 um of both
+failing flops are the same, in the same places, as in pass-1's database. The
+flops' own nets were rerouted because a cell on them had changed, so their
+access points are most likely lost to wires of other nets that pass over
+the pins and stay in place, not to moved cells. The next round takes the
+wires off those nets as well, or off every net while keeping the guides,
+then finishes and runs sign-off on the result. The database of pass-1
+stands unchanged.
 
 Not run or not judged
 ---------------------
