@@ -21,7 +21,7 @@ global_route -congestion_iterations 30 -congestion_report_file [report_file 5_1_
 # repair against the routed wires, then route what moved
 estimate_parasitics -global_routing
 report_slack "after global route"
-repair_design
+repair_electrical
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file [report_file 5_1_grt.incremental.rpt]

@@ -77,9 +77,17 @@ proc free_hold_cells {} {
 # sizing could fix, and had not reached the second.
 set repair_passes 100
 
-proc repair_setup {} {
+proc repair_setup {{margin ""}} {
     global setup_margin repair_tns_percent repair_passes
-    repair_timing -setup -setup_margin $setup_margin -repair_tns $repair_tns_percent -max_passes $repair_passes
+    if {$margin eq ""} {
+        set margin $setup_margin
+    }
+    repair_timing -setup -setup_margin $margin -repair_tns $repair_tns_percent -max_passes $repair_passes
+}
+
+proc repair_electrical {} {
+    global electrical_margin
+    repair_design -slew_margin $electrical_margin -cap_margin $electrical_margin
 }
 
 proc repair_hold {} {

@@ -10,12 +10,12 @@ foreach tie [list $tie_hi $tie_lo] {
     repair_tie_fanout -separation 1 [lindex [get_lib_pins */$cell/$port] 0]
 }
 estimate_parasitics -placement
-repair_design
+repair_electrical
 report_slack "after repair_design"
 
 # setup without SLVT
 set_dont_use [get_lib_cells *_ASAP7_75t_$vt_limited]
-repair_setup
+repair_setup $setup_margin_place
 report_slack "after repair_timing without $vt_limited"
 
 save_stage 3_2_repair

@@ -9,7 +9,7 @@ report_slack "before repair_timing with $vt_limited"
 # Offer SLVT in a session of its own. A second repair_timing in the session
 # that had barred it placed no SLVT cell at all on the test top.
 if {[sta::worst_slack_cmd max] < 0} {
-    repair_setup
+    repair_setup $setup_margin_place
     report_slack "after repair_timing with $vt_limited"
 }
 

@@ -102,8 +102,16 @@ set north_pin_layers {M5 M7}
 
 # placement and repair
 set place_density 0.60
-set setup_margin 0
-set hold_margin 10
+# Sign-off read pass-1's worst setup path 11.3 ps below the flow's own view
+# of it (-12.1 against -0.8 ps) and hold at one macro pin about 10 ps below,
+# so every repair after the clock tree keeps these margins (ps). Placement
+# repair works on estimated wires and keeps none.
+set setup_margin_place 0
+set setup_margin 15
+set hold_margin 15
+# Pass-1 left 9 pins at 0.3325 ns of the 0.32 ns slew limit, so repair_design
+# keeps slew and load this many percent inside their limits.
+set electrical_margin 10
 set repair_tns_percent 20
 
 # clock tree

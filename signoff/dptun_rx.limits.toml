@@ -2,7 +2,8 @@
 kind = "block"
 kit = "asap7"
 
-# planned size about 50,000 cells; this is a ceiling at twice that
+# planned size first about 50,000 cells, corrected to about 80,000 after trial synthesis;
+# the size check allows 1.5 times this setting
 cells = 100000
 
 [limits]
@@ -83,3 +84,9 @@ max = 16
 [[goal]]
 figure = "bench_bist_cycles"
 max = 3999
+
+# outline fixed at RTL freeze: die 187.056 x 278.640 um (core 182.736 x 274.320 um at 53% utilization)
+[[goal]]
+figure = "die_area_um2"
+min = 52120.8
+max = 52121.8

@@ -3,10 +3,14 @@ include = "signoff/dptun_rx.limits.toml"
 design = "design.json"
 patience = 4
 
+# flow folder, so that a trial database can be judged with -D flow=FOLDER
+[vars]
+flow = "build/flow"
+
 [files]
-synth = "build/flow/1_synth.v"
-odb = "build/flow/6_final.odb"
-gds = "build/flow/6_final.gds"
+synth = "$flow/1_synth.v"
+odb = "$flow/6_final.odb"
+gds = "$flow/6_final.gds"
 
 # macros: kit views, project models with the LEF pins
 [[macro]]
