@@ -7,13 +7,6 @@ open_stage 4_cts
 # signals on M2 to M7 with M1 for pins only, M8 and M9 for the supplies
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
-# Every port that switches gets a buffer beside its pin, so that the fabric's
-# driver and load see one known cell and no port drives or loads the core's
-# nets directly. The clock ports already drive their root buffers.
-buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_$vt_primary
-detailed_placement
-check_placement -verbose
-
 set_global_routing_layer_adjustment $signal_layers $routing_adjustment
 pin_access
 global_route -congestion_iterations 30 -congestion_report_file [report_file 5_1_grt.congestion.rpt] -verbose
