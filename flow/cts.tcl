@@ -6,65 +6,92 @@ set block [ord::get_db_block]
 
 # Take each macro clock pin off its net, so that the tree builder does not
 # give the macros a tree of their own, and note its wrapper's flops on the
-# same net. The pin goes back on the leaf net of those flops once the tree is
-# built.
-set macro_pins {}
+# same net. The macro gets its own clock buffer once the tree is built.
+set macros {}
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
     regsub {[./]u_macro$} [$inst getName] {} wrapper
+    set pins {}
+    set collar {}
     foreach pin $macro_clock_pins {
         set iterm [$inst findITerm $pin]
         if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
         set net [$iterm getNet]
-        set collar {}
+        set found 0
         foreach sink [$net getITerms] {
             set flop [$sink getInst]
             if {![regexp {^(SDF|DFF)} [[$flop getMaster] getName]]} continue
             if {[string first "$wrapper." [$flop getName]] == 0 || [string first "$wrapper/" [$flop getName]] == 0} {
                 lappend collar $flop
+                incr found
             }
         }
-        if {![llength $collar]} {
+        if {!$found} {
             error "cts: [$inst getName]/$pin shares its clock net [$net getName] with no flop of $wrapper"
         }
-        lappend macro_pins [list $iterm $collar]
+        lappend pins $iterm
         $iterm disconnect
     }
+    if {[llength $pins]} {
+        dict set macros [$inst getName] [list $inst $pins [lsort -unique $collar]]
+    }
 }
-puts "cts: [llength $macro_pins] macro clock pins taken off the clock nets"
+puts "cts: clock pins of [dict size $macros] macros taken off the clock nets"
 
 # build the trees with clock wires estimated on M5
 set_wire_rc -clock -layer $clock_wire_layer
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
     -sink_clustering_enable -repair_clock_nets -apply_ndr none
 
-# hang each macro clock pin on the leaf net that clocks most of its collar
-foreach entry $macro_pins {
-    lassign $entry iterm collar
+# Give each macro a buffer of its own beside its clock pins, driven from the
+# net above the leaf that clocks most of its collar flops, so that the macro
+# is clocked at the leaf level of its collar over a short wire. Hung on that
+# leaf itself in pass-1, the pins arrived up to 60 ps after the flops and the
+# leaf's wire to the pin edge broke the clock slew limit at 66 flops. A
+# macro clock pin loads 25 fF, more than a leaf's 20 flops and their wire, so
+# the buffer is the largest one.
+set master [[ord::get_db] findMaster $macro_leaf_buffer]
+set dbu [$block getDbUnitsPerMicron]
+set gap [expr {round(($macro_halo + 0.5) * $dbu)}]
+dict for {name entry} $macros {
+    lassign $entry inst pins collar
     set count {}
     foreach flop $collar {
         dict incr count [[[$flop findITerm CLK] getNet] getName]
     }
     set best ""
-    dict for {name flops} $count {
+    dict for {leaf flops} $count {
         if {$best eq "" || $flops > [dict get $count $best]} {
-            set best $name
+            set best $leaf
         }
     }
-    $iterm connect [$block findNet $best]
-    puts "cts: [[$iterm getInst] getName]/[[$iterm getMTerm] getName] on $best with [dict get $count $best] of [llength $collar] collar flops"
-}
+    set leaf_driver [[$block findNet $best] getFirstOutput]
+    set leaf_input [[$leaf_driver getInst] findITerm A]
+    if {$leaf_input eq "NULL"} {
+        error "cts: $best, the leaf of $name, is not driven by a buffer"
+    }
+    regsub -all {[^A-Za-z0-9]+} $name _ tag
+    set buffer [odb::dbInst_create $block $master clkbuf_macro_$tag]
+    set net [odb::dbNet_create $block clknet_macro_$tag]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect [$leaf_input getNet]
+    [$buffer findITerm Y] connect $net
+    foreach iterm $pins {
+        $iterm connect $net
+    }
 
-# A leaf that also drives a macro clock pin reached 76 ps of slew at its flops
-# at the typical corner (60 allowed), so the largest buffer drives it.
-set leaf_buffer [[ord::get_db] findMaster $macro_leaf_buffer]
-foreach entry $macro_pins {
-    set iterm [lindex $entry 0]
-    foreach driver [[$iterm getNet] getITerms] {
-        if {[$driver isOutputSignal] && [[$driver getInst] getMaster] ne $leaf_buffer} {
-            [$driver getInst] swapMaster $leaf_buffer
-        }
+    # place it outside the pin edge, level with the first pin
+    set pin_box [[lindex $pins 0] getBBox]
+    set macro_box [$inst getBBox]
+    if {[$pin_box xMin] - [$macro_box xMin] < [$macro_box xMax] - [$pin_box xMax]} {
+        set x [expr {[$macro_box xMin] - $gap - [$master getWidth]}]
+    } else {
+        set x [expr {[$macro_box xMax] + $gap}]
     }
+    set y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    puts "cts: $name clocked by clkbuf_macro_$tag ([$master getName]) from [[$leaf_input getNet] getName], the parent of $best with [dict get $count $best] of [llength $collar] collar flops"
 }
 
 # port budgets now count from the mean clock arrival
