@@ -96,6 +96,50 @@ other domain's end of the handshakes through its own ``reset_sync``. In
 Clock gates (``clk_gate``, an ICG cell) sit on register groups with a common
 enable. Their test enable is ``test_mode | scan_en``.
 
+Clock structure
+---------------
+
+``clk_core`` enters on the north edge and drives a ``BUFx12`` root buffer.
+Its sinks are 10,241 flops clocked directly, 304 clock gates with 11,156
+flops behind them, and 24 clock pins on the 18 macros. The tree has three
+parts, all in LVT buffers with clock wires on M5 to M7:
+
+- The ungated flops get an H-tree of seven levels over their region of about
+  120 x 200 um, with segments of 50, 30, 24, 16, 12, 8 and 6 um down to
+  leaves of at most 12 flops, each driven by a ``BUFx8``.
+- The clock gates are clustered in groups of up to four and fed by a
+  three-level H-tree of their own, which the tree builder balances against
+  the flop tree. Each gate sits among the register group that it clocks and
+  drives a local tree of one or two levels.
+- Each macro has its own ``BUFx16f`` outside its pin edge, fed from the
+  parent of the leaf that clocks most of the macro's collar flops, so that
+  the macro is clocked at the level of its collar. A macro clock pin loads
+  25 fF, which is why it does not share a ``BUFx8`` leaf with flops.
+
+``hclk`` drives a tree of its own over the register area in the north-east.
+
+Leaves hold at most 12 sinks within 30 um. On pass-1's placed database
+that needed 434 fewer clock buffers than the tree builder's own choice (20
+within 50 um) and left 235 fewer hold misses before repair, at the same
+spread. Gate clusters of eight within 60 um widened the spread to 126 ps and
+level balancing changed nothing, so neither is used. The own macro buffers
+took the clk_core spread from 116 to 88 ps.
+
+=========================== ============ ============ =============
+Sinks (clk_core)            Earliest     Mean         Latest
+=========================== ============ ============ =============
+Ungated flops               474 ps       491 ps       511 ps
+Flops behind clock gates    437 ps       484 ps       525 ps
+Macro clock pins            481 ps       507 ps       521 ps
+=========================== ============ ============ =============
+
+The table is from pass-1's placed database with the tree builder's own
+leaves and the own macro buffers, with placement wires at the slow corner
+before repair (run cts-try in the runs table), so it is an estimate. The worst clock slew there was 41.6 ps, at a
+register file's ``rclk``. The macro pins arrive 0 to 30 ps after the mean
+of their collar flops, which hold repair at the macro inputs absorbs. The
+routed figures are in the runs record of each pass.
+
 Modes
 -----
 

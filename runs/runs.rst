@@ -133,3 +133,14 @@ typical-only timing view are estimates.
      - n/a
      - ``pass1.rst``: repairs done, detailed route stopped on DRT-1231 at a
        scan-enable pin, twice
+   * - cts-try
+     - 585ff7d
+     - clock tree on pass-1's placement (no repair)
+     - -192.5
+     - -13.7
+     - -86.6 (FF, before repair)
+     - n/a
+     - n/a
+     - n/a
+     - ``cts_try.rst``: own macro clock buffers take the clk_core spread from
+       116 to 88 ps; clustering and level balancing change nothing

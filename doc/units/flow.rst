@@ -293,7 +293,10 @@ by location, with a ``DLLx1`` lockup latch wherever a chain passes from
 ``hclk`` to ``clk_core`` flops, and no chain ending on a synchronizer's first
 stage.
 
-Repair first fixes slew, capacitance and fanout, then setup with LVT and RVT
+Repair first gives every port that switches a ``BUFx2`` beside its pin, so
+that the fabric's driver and load see one known cell, and the repairs that
+follow size these buffers for their loads. It then fixes slew, capacitance
+and fanout, keeping both 10% inside their limits, then setup with LVT and RVT
 cells only. A second stage, in a session of its own, repairs what still fails
 with SLVT allowed, because a second ``repair_timing`` in the session that had
 barred SLVT placed no SLVT cell at all. Setup repair works on the worst 20% of
@@ -305,22 +308,25 @@ corner.
 Clock tree
 ----------
 
-``clk_core`` drives one tree, with each macro's clock pin on the same leaf as
-its collar flops. Before the tree is built, the macro clock pins (``clk``,
-and ``wclk`` and ``rclk`` of the register files) are taken off their net, so
-that the tree builder does not give them a tree of their own. Once the tree is
-built, each pin is connected to the leaf net that clocks most of the flops of
-its own wrapper, and the buffer of that leaf becomes a ``BUFx16f``: with the
-tree's ``BUFx8`` the flops on those leaves reached 76 ps of clock slew at the
-typical corner, where 60 ps is allowed. ``hclk`` drives a small tree in the
-north-east corner.
+``clk_core`` drives one tree. Before the tree is built, the macro clock pins
+(``clk``, and ``wclk`` and ``rclk`` of the register files) are taken off
+their net, so that the tree builder does not give them a tree of their own.
+Once the tree is built, each macro gets a ``BUFx16f`` of its own, placed
+outside its pin edge level with its first clock pin and fed from the parent
+net of the leaf that clocks most of its wrapper's flops. The macro is then
+clocked at the leaf level of its collar over a wire of a few microns. A
+macro clock pin loads 25 fF, more than a whole leaf of flops, so the buffer
+is the largest one. ``hclk`` drives a small tree in the north-east corner.
+The structure and its figures are in the plan (Clock structure).
 
 The tree uses LVT buffers (``BUFx12`` at the root, ``BUFx4`` to ``BUFx12``
 below), with clock wires estimated on M5 instead of the platform's average
 clock wire, and without non-default rules. Then the SDC is read again with
 ``clock_tree_built`` set, so that the port budgets count from the mean clock
-arrival, setup is repaired at the slow corner and hold at both corners with a
-margin of 10 ps, and the cells are legalized again. Hold repair may use the
+arrival, setup is repaired at the slow corner and hold at both corners, each
+with a margin of 15 ps, and the cells are legalized again. The margins cover
+the gap between the flow's timing view and sign-off's, which was 11.3 ps on
+the worst setup path and about 10 ps on the worst hold path of pass-1. Hold repair may use the
 ``HB1xp67`` to ``HB4xp67`` delay cells, which are otherwise kept out of the
 netlist with the other ``xp`` cells.
 
@@ -333,9 +339,7 @@ Routing and GDS
 
 Global routing uses M2 to M7 for signals, with M1 for pins only, and an
 adjustment of 0.25 on every layer. It is followed by slew, setup and hold
-repair on the routed wires and an incremental reroute of what moved. Before
-global routing, every port that switches gets a ``BUFx2`` beside its pin, so
-that the fabric's driver and load see one known cell. ASAP7
+repair on the routed wires and an incremental reroute of what moved. ASAP7
 has no antenna rules, so ``check_antennas`` only confirms that nothing is
 flagged. Detailed routing runs with 8 threads on the same layers, and the
 stage stops if a net is left unrouted. Its marker count is printed and judged
