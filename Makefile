@@ -54,11 +54,9 @@ signoff: final handoff
 	bash scripts/xcheck.sh
 
 # layout picture for the README
-layout-png: $(FLOW_BUILD)/3_3_place.odb
-	echo "read_db $(FLOW_BUILD)/3_3_place.odb" > $(FLOW_BUILD)/layout_def.tcl
-	echo "write_def $(FLOW_BUILD)/3_3_place.def" >> $(FLOW_BUILD)/layout_def.tcl
-	openroad -no_init -exit $(FLOW_BUILD)/layout_def.tcl
-	$${PYTHON_EXE:-python3} scripts/layout_png.py $(FLOW_BUILD)/3_3_place.def runs/layout.png 600
+layout-png: $(FLOW_BUILD)/6_final.odb
+	CHECK_DB=$(FLOW_BUILD)/6_final.odb LAYOUT_TSV=$(FLOW_BUILD)/layout.tsv openroad -no_init -threads 1 -exit scripts/layout_dump.tcl
+	$${PYTHON_EXE:-python3} scripts/layout_png.py $(FLOW_BUILD)/layout.tsv runs/layout.png 600
 
 clean:
 	rm -rf build/*
