@@ -109,14 +109,14 @@ flow_report: $(FLOW_BUILD)/3_3_place.odb
 
 cts_report: $(FLOW_BUILD)/4_cts.odb
 	$(call mode_reports,4_cts,slow fast)
-	CHECK_DB=$(FLOW_BUILD)/4_cts.odb $(RUN_OPENROAD) scripts/clock_report.tcl 2>&1 | tee $(FLOW_BUILD)/logs/clock_report_4_cts.log
+	set -o pipefail; CHECK_DB=$(FLOW_BUILD)/4_cts.odb $(RUN_OPENROAD) scripts/clock_report.tcl 2>&1 | tee $(FLOW_BUILD)/logs/clock_report_4_cts.log
 
 route_report: $(FLOW_BUILD)/5_2_route.odb
 	$(call mode_reports,5_2_route,slow fast)
 
 final_report: $(FLOW_BUILD)/6_final.odb
 	$(call mode_reports,6_final,slow fast)
-	CHECK_DB=$(FLOW_BUILD)/6_final.odb $(RUN_OPENROAD) scripts/clock_report.tcl 2>&1 | tee $(FLOW_BUILD)/logs/clock_report_6_final.log
+	set -o pipefail; CHECK_DB=$(FLOW_BUILD)/6_final.odb $(RUN_OPENROAD) scripts/clock_report.tcl 2>&1 | tee $(FLOW_BUILD)/logs/clock_report_6_final.log
 	CHECK_DB=$(FLOW_BUILD)/6_final.odb $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl
 	CHECK_DB=$(FLOW_BUILD)/6_final.odb $(OPENROAD) -no_init -exit scripts/check_slvt.tcl
 

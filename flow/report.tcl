@@ -15,6 +15,10 @@ set_parasitics
 source flow/parasitics.tcl
 set wires [load_parasitics]
 
+# Read the SDC again on the wires, so that the port budgets count from the
+# register that is nearest the mean arrival with wires, not on pin loads.
+read_constraints constraints/$mode.sdc
+
 set file [report_file $stage.$mode.$corner.timing.txt]
 report_checks -path_delay max -group_path_count 10 -format end > $file
 report_checks -path_delay max -group_path_count 3 -fields {slew cap fanout} -digits 1 >> $file
