@@ -129,7 +129,15 @@ flow_check: $(FLOW_BUILD)/3_3_place.odb
 
 # views for the integration of the block
 handoff: $(FLOW_BUILD)/6_final.odb $(FLOW_BUILD)/6_final.gds
-	@mkdir -p $(HANDOFF)
-	HANDOFF=$(HANDOFF) bash flow/handoff.sh 2>&1 | tee $(FLOW_BUILD)/logs/handoff.log
+	@mkdir -p $(HANDOFF) $(FLOW_BUILD)/logs
+	@set -o pipefail; HANDOFF=$(HANDOFF) bash flow/handoff.sh 2>&1 | tee $(FLOW_BUILD)/logs/handoff.log
+
+# the LEF and the west pin list against the database and the specification
+.PHONY: check-lef check-west-pins
+check-lef:
+	CHECK_DB=$(FLOW_BUILD)/6_final.odb CHECK_LEF=$(HANDOFF)/dptun_rx.lef $(OPENROAD) -no_init -threads $(FLOW_THREADS) -exit scripts/check_lef.tcl
+
+check-west-pins:
+	CHECK_WEST_PINS=$(HANDOFF)/dptun_rx_west_pins.txt tclsh scripts/check_west_pins.tcl
 
 FORCE:
