@@ -372,13 +372,17 @@ Hand-off
 --------
 
 ``make handoff`` writes the views that the integration notes list (Hand-off
-views) into
-``build/handoff/``. The Liberty view and the SPEF of each corner are written in
-a session with only that corner loaded, and the timing views are written
-without the input driver (``sdc_timing_view``), which ``write_timing_model``
-would otherwise count into every arc from a port. The BIST description lists
-the 18 macros in ``BIST_RESULT`` bit order with their place, and the west pin
-list gives every west port north to south with its layer and position.
+views) into ``build/handoff/``. The final database is extracted once, and the
+one SPEF serves every corner, as in sign-off. Each Liberty view is written in
+a session with only its corner loaded, and without the input driver
+(``sdc_timing_view``), which ``write_timing_model`` would otherwise count into
+every arc from a port. The BIST description lists the 18 macros in
+``BIST_RESULT`` bit order with their place, and the west pin list gives every
+west port north to south with its layer and position. ``scripts/check_lef.tcl``
+holds the LEF to the database (outline, pin sides and layers, obstructions on
+M1 to M7 only) and ``scripts/check_west_pins.tcl`` holds the pin list to the
+order in the interface specification. ``flow/handoff.sh`` runs both, and
+``make check-lef`` and ``make check-west-pins`` run them alone.
 
 Checks
 ------
