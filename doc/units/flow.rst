@@ -332,7 +332,11 @@ netlist with the other ``xp`` cells.
 
 ``scripts/clock_report.tcl`` prints the insertion delay (minimum, mean and
 maximum) and the skew of every register clock pin and every macro clock pin,
-by clock, and for each macro its arrival against the flops on its own leaf.
+by clock, by floorplan region and for each macro against the flops on its own
+leaf. It times the extracted wires and takes the arrival midway between the
+early and late derates, as sign-off does. It also lists the registers of each
+port interface and fails if any lies more than 5% of the period from its
+clock's mean arrival (``CHECK_PORT_PERCENT`` changes the limit).
 
 Routing and GDS
 ---------------
