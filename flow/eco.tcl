@@ -1,23 +1,20 @@
 # ECO round on the routed database
 
 source flow/lib.tcl
-set spef_dir $::env(FLOW_SPEF_DIR)
 
-# sign-off's parasitics, one file a corner
+# The round times the database's own extraction, which equals sign-off's
+# (runs/correlation.rst), and reads the SDC again on those wires so that the
+# port budgets count from the right register.
 read_libraries
-read_db [stage_db 6_final]
+read_db [stage_db 5_3_fill]
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set ::clock_tree_built 1
 read_constraints
 set_parasitics
 apply_dont_use
-foreach corner $corners {
-    set spef $spef_dir/[dict get {slow SS fast FF} $corner].spef
-    if {![file exists $spef]} {
-        error "eco: $spef not found"
-    }
-    read_spef -corner $corner $spef
-}
+source flow/parasitics.tcl
+load_parasitics
+read_constraints
 report_slack "before the ECO"
 
 # note where every cell stands, to find the nets that change
@@ -29,30 +26,13 @@ foreach inst [$block getInsts] {
 remove_fillers
 global_route -start_incremental
 
-# Leaves that also carry a macro clock pin reach the slew limit at their
-# flops (76 ps at the typical corner, 60 allowed), so the largest buffer
-# drives them.
-set leaf_buffer [[ord::get_db] findMaster $macro_leaf_buffer]
-foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock]} continue
-    foreach pin $macro_clock_pins {
-        set iterm [$inst findITerm $pin]
-        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
-        foreach driver [[$iterm getNet] getITerms] {
-            if {[$driver isOutputSignal] && [[$driver getInst] getMaster] ne $leaf_buffer} {
-                puts "eco: [[$driver getInst] getName] ([[[$driver getInst] getMaster] getName]) to [$leaf_buffer getName] for [$inst getName]/$pin"
-                [$driver getInst] swapMaster $leaf_buffer
-            }
-        }
-    }
-}
-
-# Slew and load first, then setup at the slow corner and hold at both. This
-# session reads setup on the port paths up to 12 ps better than sign-off does
-# (aud1_ready at -0.8 ps here, -12.1 ps there), so setup is repaired to 15 ps.
-repair_design
-set setup_margin 15
-repair_setup
+# Slew and load first, then setup at the slow corner and hold at both. On
+# wires that sign-off reads alike, small margins (ps) cover only what the new
+# routes change.
+repair_electrical
+set eco_setup_margin 5
+repair_setup $eco_setup_margin
+set hold_margin 2
 repair_hold
 
 # Only new and resized cells may move: the rest are locked while they are legalized.
@@ -89,11 +69,85 @@ dict for {name net} $changed {
         odb::dbWire_destroy $wire
     }
 }
-puts "eco: [dict size $changed] nets to route again"
+puts "eco: [dict size $changed] nets on changed cells to route again"
+
+# Kept wires that the last detailed route split at a worker edge can end on a
+# gcell line over one of their own pins. detailed_route then gives the pin to
+# the worker beyond the line, which holds none of its access points, and stops
+# with DRT-1231. Nets that touch a pin on a gcell line, or in two gcells, are
+# routed again as well.
+set gcell_grid [$block getGCellGrid]
+set lines_x [$gcell_grid getGridX]
+set lines_y [$gcell_grid getGridY]
+set decoder [odb::dbWireDecoder]
+set straddling {}
+foreach net [$block getNets] {
+    set wire [$net getWire]
+    if {$wire eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+
+    # list the route points by layer, a via's point on both of its layers
+    set points {}
+    $decoder begin $wire
+    while {[set op [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+        if {$op == $odb::dbWireDecoder_POINT || $op == $odb::dbWireDecoder_POINT_EXT} {
+            lassign [$decoder getPoint] x y
+            dict lappend points [[$decoder getLayer] getName] [list $x $y]
+        } elseif {$op == $odb::dbWireDecoder_VIA || $op == $odb::dbWireDecoder_TECH_VIA} {
+            dict lappend points [[$decoder getLayer] getName] [list $x $y]
+        }
+    }
+
+    # collect the pin shapes of each cell, macro and port pin
+    set pins {}
+    foreach iterm [$net getITerms] {
+        set shapes {}
+        foreach geometry [$iterm getGeometries] {
+            lassign $geometry layer box
+            lappend shapes [list [$layer getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+        lappend pins $shapes
+    }
+    foreach bterm [$net getBTerms] {
+        set shapes {}
+        foreach bpin [$bterm getBPins] {
+            foreach box [$bpin getBoxes] {
+                lappend shapes [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+            }
+        }
+        lappend pins $shapes
+    }
+
+    # find the gcells of the route points on each pin
+    foreach shapes $pins {
+        set cells {}
+        foreach shape $shapes {
+            lassign $shape layer x_min y_min x_max y_max
+            if {![dict exists $points $layer]} continue
+            foreach point [dict get $points $layer] {
+                lassign $point x y
+                if {$x < $x_min || $x > $x_max || $y < $y_min || $y > $y_max} continue
+                set column [lsearch -sorted -integer -bisect $lines_x $x]
+                set row [lsearch -sorted -integer -bisect $lines_y $y]
+                if {[lindex $lines_x $column] == $x || [lindex $lines_y $row] == $y} {
+                    lappend cells line
+                }
+                lappend cells [list $column $row]
+            }
+        }
+        if {[llength [lsort -unique $cells]] > 1} {
+            dict set straddling [$net getName] $net
+            break
+        }
+    }
+}
+dict for {name net} $straddling {
+    odb::dbWire_destroy [$net getWire]
+}
+puts "eco: [dict size $straddling] more nets touch a pin on a gcell line or in two gcells"
 global_route -end_incremental
 
 # the layers come from set_routing_layers
-detailed_route -droute_end_iter $route_iterations -output_drc [report_file 6_1_eco.drc.rpt] -verbose 1
+detailed_route -droute_end_iter $route_iterations -output_drc [report_file 5_4_eco.drc.rpt] -verbose 1
 puts "eco: [detailed_route_num_drvs] violations after detailed route"
 if {![design_is_routed]} {
     error "eco: nets left unrouted"
@@ -104,4 +158,4 @@ filler_placement $fill_cells
 global_connect
 check_placement -verbose
 
-save_stage 6_1_eco
+save_stage 5_4_eco

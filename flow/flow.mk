@@ -78,7 +78,11 @@ $(eval $(call openroad_stage,cts,$(FLOW_BUILD)/3_3_place.odb flow/cts.tcl $(FLOW
 $(eval $(call openroad_stage,global_route,$(FLOW_BUILD)/4_cts.odb flow/global_route.tcl $(FLOW_LIB) $(FLOW_SDC),5_1_grt))
 $(eval $(call openroad_stage,detail_route,$(FLOW_BUILD)/5_1_grt.odb flow/detail_route.tcl $(FLOW_LIB),5_2_route))
 $(eval $(call openroad_stage,fill,$(FLOW_BUILD)/5_2_route.odb flow/fill.tcl $(FLOW_LIB),5_3_fill))
-$(eval $(call openroad_stage,final,$(FLOW_BUILD)/5_3_fill.odb flow/final.tcl $(FLOW_LIB),6_final))
+
+# ECO round on the filled, routed database with its own extraction: repairs,
+# incremental route and fill again
+$(eval $(call openroad_stage,eco,$(FLOW_BUILD)/5_3_fill.odb flow/eco.tcl flow/parasitics.tcl $(FLOW_LIB) $(FLOW_SDC),5_4_eco))
+$(eval $(call openroad_stage,final,$(FLOW_BUILD)/5_4_eco.odb flow/final.tcl $(FLOW_LIB),6_final,FLOW_FINAL_FROM=5_4_eco))
 
 # GDS from the final DEF, macros as black boxes
 $(eval $(call stamp,gds,$(FLOW_BUILD)/6_final.odb flow/stream.sh flow/paths.tcl flow/setup.tcl))
@@ -87,14 +91,8 @@ $(FLOW_BUILD)/6_final.gds: $(FLOW_BUILD)/stamps/gds.md5
 	@set -o pipefail; /usr/bin/time -f "flow: gds took %e s" \
 	    bash flow/stream.sh 2>&1 | tee $(FLOW_BUILD)/logs/gds.log
 
-# One ECO round on the final database with the sign-off parasitics. It
-# rewrites 6_final and the GDS, so the sign-off run must be repeated after it.
-eco:
-	@mkdir -p $(FLOW_BUILD)/logs
-	@set -o pipefail; FLOW_SPEF_DIR=$(SIGNOFF_OUT)/parasitics /usr/bin/time -f "flow: eco took %e s" \
-	    $(RUN_OPENROAD) flow/eco.tcl 2>&1 | tee $(FLOW_BUILD)/logs/eco.log
-	@set -o pipefail; FLOW_FINAL_FROM=6_1_eco $(RUN_OPENROAD) flow/final.tcl 2>&1 | tee $(FLOW_BUILD)/logs/final_eco.log
-	@bash flow/stream.sh 2>&1 | tee $(FLOW_BUILD)/logs/gds_eco.log
+# the ECO stage alone
+eco: $(FLOW_BUILD)/5_4_eco.odb
 
 # timing by mode at the corners given, setup and hold at each
 define mode_reports
