@@ -144,3 +144,25 @@ typical-only timing view are estimates.
      - n/a
      - ``cts_try.rst``: own macro clock buffers take the clk_core spread from
        116 to 88 ps; clustering and level balancing change nothing
+   * - corr-1
+     - a6838e9
+     - timing views of pass-1 against sign-off
+     - -12.06 (own, sign-off's SPEF)
+     - -0.23
+     - -0.24 (FF)
+     - n/a
+     - n/a
+     - n/a
+     - ``correlation.rst``: extracted wires never reached the flow's timer;
+       fixed, the flow's view equals sign-off's
+   * - pass-2
+     - eb38b4a
+     - sign-off groups on the routed database, before the ECO stage
+     - -20.8
+     - -0.02
+     - +2.9 (FF)
+     - 0
+     - 0 routing markers
+     - 16,781
+     - ``pass2.rst``: routing, hold and clock slew closed; one setup
+       endpoint and two slews left for the ECO stage

@@ -1,0 +1,133 @@
+Second full pass
+================
+
+The second pass rebuilt every stage from synthesis with ``make place`` and
+``make final`` (8 threads), from the flow of commit eb38b4a: the stacked SDP
+stores 0.54 um apart, port buffers placed and sized at the repair stage,
+repair margins of 15 ps for setup and hold after the tree, slew and load
+kept 10% inside their limits, and the clock tree with its own macro
+buffers and leaves of 12 sinks within 30 um (``cts_try.rst``). The
+synthesized netlist is the frozen RTL's, unchanged in size.
+
+Stages
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 10 40
+
+   * - Stage
+     - Time (s)
+     - Result
+   * - synthesis
+     - 156
+     - 85,744 cells
+   * - floorplan to scan swap
+     - 187
+     - core 182.736 x 274.320 um, 53.04%
+   * - global placement, scan stitching
+     - 129
+     - 16 chains of 1,397 to 1,398 flops, one lockup latch
+   * - repair, SLVT repair, detailed placement
+     - 2,408
+     - 182 input and 537 output port buffers; setup WNS -12.0 ps (flow
+       SDC, placement wires)
+   * - clock tree
+     - 970
+     - after the tree -137.0 ps (pass-1 -192.5), after repair -28.9 ps
+   * - global route
+     - 2,186
+     - no overflow (M2 31.1%, M3 39.2%); setup -13.0 ps after repair
+   * - detailed route
+     - 4,555
+     - 0 markers after the last iteration (pass-1: 3)
+   * - fill, final, GDS
+     - 222
+     - 108,800 cells, 16,781 um2, 62.61% with macros
+
+Sign-off of the routed database
+-------------------------------
+
+Before the ECO stage, the database was judged by ``signoff run --only
+routing,parasitics,slack,clocks,electrical,placement`` (6 jobs, 41 minutes),
+on a copy in ``build/pass2``. The flow's own report on the same database,
+now timed on its extraction, read the same setup and hold figures to the
+picosecond. Sign-off printed::
+
+    fail setup/func/SS: -0.02084 ns (at least 0), u_jitter_mem_s0_a.u_regs.u_collar.exp_pipe[2]$_SDFF_PP0_/QN
+        to u_jitter_mem_s0_a.u_regs.u_collar.fail_q$_SDFFE_PP0P_/D; 1 of 46924 endpoints miss
+    fail slew/func/SS: 2 pins over; worst _119705_/A1 0.3721 ns (at most 0.32), _080376_/Y 0.3721 ns
+    fail pending/hold/*/FF: nothing fails under the pending row dptun_rx:slack:hold/*/FF: remove the row
+    fail pending/rules/Metal_Spacing/M4: nothing fails under the pending row ...: remove the row
+    fail pending/slew/*/TT: nothing fails under the pending row dptun_rx:clocks:slew/*/TT: remove the row
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Figure
+     - Specification
+     - pass-1
+     - pass-2, before ECO
+   * - Setup slack, SS (func, bist)
+     - 0 ps or better
+     - -12.1 ps, 46 endpoints
+     - -20.8 ps, 1 endpoint
+   * - Hold slack, FF (every mode)
+     - 0 ps or better
+     - -0.24 ps
+     - +2.9 ps
+   * - Setup slack, TT and FF
+     - 0 ps or better
+     - +93.4, +151.9 ps
+     - +114.8, +159.8 ps
+   * - Clock slew at TT
+     - at most 60 ps
+     - 75.9 ps at 66 pins
+     - 29.6 ps
+   * - Clock arrival, clk_core mean (SS, TT, FF)
+     -
+     - 424, 318, 259 ps
+     - 424, 324, 268 ps
+   * - Clock skew, clk_core (SS)
+     -
+     - 82.3 ps
+     - 79.8 ps
+   * - Slew at SS
+     - 0.32 ns
+     - 9 pins, 0.3325 ns
+     - 2 pins, 0.3721 ns
+   * - Routing markers
+     - none
+     - 3 (M4 spacing at the SDP stack)
+     - 0
+   * - Cells, cell area, utilization
+     -
+     - 108,176, 16,830 um2, 62.71%
+     - 108,800, 16,781 um2, 62.61%
+   * - Hold delay cells (HB1xp67 to HB4xp67)
+     -
+     - 12,934
+     - 14,935
+
+All figures rest on the macros' typical-only timing view and are estimates.
+
+Causes
+------
+
+The remaining setup miss is a BIST collar's expected-data pipeline flop,
+an ``SDFHx1``, whose ``QN`` fans out to six loads (23.4 fF) with 302 ps of
+slew. The global-route view read that net light, as it read 19 BIST
+broadcast endpoints light on pass-1 (``correlation.rst``), and repair at
+that stage did not see the miss. The two slow slews are the same kind of
+net. The M4 markers are gone with the stack gap, the clock slew with the own
+macro buffers, and the hold miss at the jitter macro's data pin with the
+macro clocked at its collar's level.
+
+The repair margins of 15 ps after the tree rest on pass-1's gap as it was
+first read. The correlation of the flow's views with sign-off
+(``correlation.rst``) puts the gap of the global-route view at 21 to 23 ps
+for setup and 6 ps for hold (99th percentile), and 0 on extracted wires.
+This pass kept 15 ps, so the next full rebuild may take 23 ps for setup and
+6 ps for hold after the tree, which would also pad far fewer hold
+endpoints. The ECO stage closes the remaining gap on extracted wires.
