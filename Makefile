@@ -51,6 +51,7 @@ signoff: final handoff
 	CHECK_DB=$(FLOW_BUILD)/6_final.odb openroad -no_init -exit scripts/check_slvt.tcl
 	CHECK_DB=$(FLOW_BUILD)/6_final.odb CHECK_SCAN_CHAINS=$(FLOW_BUILD)/scan_chains.txt openroad -no_init -exit scripts/check_scan.tcl
 	SCAN_DB=$(FLOW_BUILD)/6_final.odb SCAN_CHAINS=$(FLOW_BUILD)/scan_chains.txt bash scripts/scan_sim.sh
+	for corner in slow fast; do CHECK_DB=$(FLOW_BUILD)/6_final.odb CHECK_CORNER=$$corner openroad -no_init -exit scripts/clock_report.tcl || exit 1; done
 	bash scripts/xcheck.sh
 
 # layout picture for the README

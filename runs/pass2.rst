@@ -131,3 +131,63 @@ for setup and 6 ps for hold (99th percentile), and 0 on extracted wires.
 This pass kept 15 ps, so the next full rebuild may take 23 ps for setup and
 6 ps for hold after the tree, which would also pad far fewer hold
 endpoints. The ECO stage closes the remaining gap on extracted wires.
+
+Clock tree as routed
+--------------------
+
+``scripts/clock_report.tcl`` on the final database before the ECO stage
+(slow corner, extracted wires, arrival midway between the derates)::
+
+    clk_core flops           21379     377.1     424.3     457.0      79.8
+    hclk flops                 994     201.7     212.5     227.4      25.6
+    clk_core macros             24     416.8     433.1     447.7      30.8
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 14 14 14
+
+   * - Region (clk_core, SS)
+     - Flops
+     - Mean (ps)
+     - Latest (ps)
+     - Skew (ps)
+   * - West band
+     - 5,748
+     - 429.4
+     - 449.6
+     - 61.0
+   * - Reorder row
+     - 1,517
+     - 425.2
+     - 444.2
+     - 57.5
+   * - Merge and strip
+     - 7,804
+     - 424.2
+     - 452.7
+     - 65.4
+   * - SDP column
+     - 1,279
+     - 427.7
+     - 446.7
+     - 37.0
+   * - Jitter block
+     - 2,186
+     - 414.5
+     - 436.7
+     - 40.0
+   * - North-east
+     - 1,630
+     - 405.4
+     - 437.0
+     - 59.8
+   * - Centre
+     - 1,215
+     - 438.1
+     - 457.0
+     - 71.6
+
+The port registers of every interface lie within 30 ps of their clock's
+mean (test pins -29.9 ps, audio egress -15.5 ps, lane ingress -5.3 ps),
+against the 40 ps that 5% of the period allows. The macro pins arrive on
+average 9 ps after the flops.

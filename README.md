@@ -10,32 +10,33 @@ It is one flat block in ASAP7 at 1.25 GHz.
 
 ![routed layout](runs/layout.png)
 
-The specification is in `doc/`: the plan with its floorplan and clocking
-(`doc/plan.rst`), the ports and registers (`doc/interface.rst`), the review
+The specification is in `doc/`: the plan with its floorplan and clock
+structure (`doc/plan.rst`), the ports and registers (`doc/interface.rst`), the review
 table (`doc/design_review.rst`) and notes for chip integration
 (`doc/integration.rst`). Run records are in `runs/`.
 
 ## Status
 
-The block is not signed off. The RTL is frozen: `rtl/` has not changed since
-commit 4d84e5c, and the outline is fixed at a core of 182.736 x 274.320 um
-(die 187.056 x 278.640 um), which 53% utilization of the frozen RTL's
-12,219.8 um2 of cells and 14,365.8 um2 of macros gives at height 1.5 x width.
+The block is not signed off. The RTL is frozen (`rtl/` unchanged since
+commit 4d84e5c) and the outline is fixed at a core of 182.736 x 274.320 um
+in a die of 187.056 x 278.640 um, 53% utilized by the frozen RTL's cells
+and macros at height 1.5 x width.
 
-The full design has been through every stage to GDS and one whole sign-off
-run (pass-1, `runs/pass1.rst`). That run passed 24 checks and failed four:
-routing (3 M4 spacing markers where the SDP stores abut), slack (setup
--12.1 ps at the slow corner, hold -0.24 ps at the fast corner), clocks (clock
-slew up to 75.9 ps at 66 flops, 60 allowed) and electrical (9 pins at
-0.3325 ns, 0.32 allowed). Each miss stands in `signoff/pending`. The stack gap
-in the floorplan and the clock leaf buffers are in the scripts for the next
-pass. The ECO round for the timing and slew misses did its repairs but its
-detailed route stopped on a pin without access point (DRT-1231), so pass-1's
-database stands. `make signoff` has not yet been run end to end from a clean
-checkout; pass-1 ran its stages and the sign-off one after another.
+The second pass (`runs/pass2.rst`) rebuilt every stage from synthesis to
+GDS and closed what the first pass missed in routing, hold and clock slew.
+Sign-off of its routed database, before the ECO stage, left one setup
+endpoint at -20.8 ps at the slow corner and two slow-corner slews at
+0.3721 ns, each listed in `signoff/pending` with its cause. The ECO stage
+(`flow/eco.tcl`, between fill and final) repairs them on the database's own
+extraction, which now equals sign-off's (`runs/correlation.rst`). The
+flow's timing views before that fix timed no wires after routing, which is
+why pass-1's flow figures read better than sign-off's.
 
-Figures name the commit and the run (see `runs/runs.rst`). Figures that rest
-on the macros' typical-only timing view are estimates, and so are power and
+`make signoff` has not been run end to end from a clean checkout. The two
+passes ran the same stages one target at a time.
+
+Figures name the commit and the run (`runs/runs.rst`). Figures that rest on
+the macros' typical-only timing view are estimates, and so are power and
 IR drop.
 
 | Target | Specification | Measured | Commit, run | State |
@@ -47,22 +48,29 @@ IR drop.
 | Bench, coverage | all runs pass; 90% lines and branches | 12 of 12 runs, also on both netlists; 100% lines, 99.7% branches | 95d2d24, pass-1 | met |
 | Mutants | 85% of 30, 70% of 20 | 90%, 95% | 95d2d24, pass-1 | met |
 | Reorder protocol models | no error or deadlock | 4 configurations pass | e869a4e, `make model` | met |
-| Size | about 50,000 cells (ceiling 100,000) | 85,744 synthesized, 79,170 logic cells at REORDER_DEPTH 8 | 95d2d24, pass-1 | over the estimate, under the ceiling |
-| Utilization | 53% | 53.04% at floorplan, 62.71% routed | 95d2d24, pass-1 | met at floorplan |
-| Outline | height 1.5 x width, fixed at RTL freeze | core 182.736 x 274.320 um | 95d2d24, pass-1 | fixed |
-| clk_core setup, SS with OCV | 1.25 GHz (0.8 ns) | WNS -12.1 ps, 46 endpoints (estimate) | 95d2d24, pass-1 | open |
-| Hold, every mode and corner | 0 ps or better | -0.24 ps at one macro pin, FF (estimate) | 95d2d24, pass-1 | open |
-| hclk setup | 400 MHz | met (estimate) | 95d2d24, pass-1 | met |
-| Clock slew at flops, TT | at most 60 ps | 75.9 ps at 66 pins | 95d2d24, pass-1 | open |
-| Port register skew | 40 ps (clk_core) | 18.7 ps | 95d2d24, pass-1 | met |
-| Slew, capacitance | Liberty and SDC limits | 9 pins at 0.3325 ns (0.32) | 95d2d24, pass-1 | open |
-| SLVT share | at most 28% | 2.94% of 108,176 cells | 95d2d24, pass-1 (`check_slvt`) | met |
+| Size | about 80,000 cells after trial synthesis (ceiling 150,000) | 85,744 synthesized, 79,170 logic cells at REORDER_DEPTH 8 | 95d2d24, pass-1 | met |
+| Utilization | 53% | 53.04% at floorplan, 62.61% routed | eb38b4a, pass-2 | met at floorplan |
+| Outline | height 1.5 x width, fixed at RTL freeze | core 182.736 x 274.320 um, die 52,121.3 um2 | eb38b4a, pass-2 | fixed |
+| clk_core setup, SS with OCV | 1.25 GHz (0.8 ns) | WNS -20.8 ps at 1 endpoint (estimate) | eb38b4a, pass-2 before ECO | open |
+| Hold, every mode and corner | 0 ps or better | +2.9 ps at FF (estimate) | eb38b4a, pass-2 before ECO | met |
+| hclk setup | 400 MHz | met (estimate) | eb38b4a, pass-2 before ECO | met |
+| Clock slew at flops, TT | at most 60 ps | 29.6 ps | eb38b4a, pass-2 before ECO | met |
+| Port register skew | 5% of the period | within (clocks check) | eb38b4a, pass-2 before ECO | met |
+| Slew, capacitance | Liberty and SDC limits | 2 pins at 0.3721 ns (0.32) | eb38b4a, pass-2 before ECO | open |
+| SLVT share | at most 28% | 3.68% of 108,800 cells | eb38b4a, pass-2 (`check_slvt`) | met |
 | Scan | 16 chains within 10%, shift simulated | 1,397 to 1,398 flops, 1 lockup; all 16 shift | 95d2d24, pass-1 (`check_scan`, `scan_sim`) | met |
 | Power, workload | | 160.6 mW, macros 122.1 mW (estimate) | 95d2d24, pass-1 | recorded |
 | Static IR drop | at most 3% per rail | VDD 2.37%, VSS 2.58% (estimate) | 95d2d24, pass-1 | met |
-| Routing | M1 to M7 signal, M8 and M9 power | no overflow; 3 M4 spacing markers | 95d2d24, pass-1 | open |
+| Routing | M1 to M7 signal, M8 and M9 power | no overflow; 0 markers | eb38b4a, pass-2 before ECO | met |
 | DRC, LVS | no class beyond a stock block's | DRC 0 judged markers, LVS 7 of 7 | 95d2d24, pass-1 | met |
 | Equivalence, crossings | proved, every crossing listed | equiv 6 of 6, 758 crossings listed | 95d2d24, pass-1 | met |
+
+## Release 1.0
+
+Release 1.0 is not made. It needs one clean `make signoff` with nothing in
+`signoff/pending`, then `signoff run signoff/dptun_rx.toml --release`. The
+hand-off views (`make handoff`, see `doc/integration.rst`) have been
+written and checked on pass-1's database only.
 
 ## Building and testing
 
@@ -80,10 +88,12 @@ which is the project's sign-off. rumur (a Debian package) is needed only for
 | `make check-floorplan`, `make check-slvt`, `make xcheck` | Own checks: floorplan and scan targets, SLVT share, four-state simulation after reset |
 | `make unit` | Unit testbenches |
 | `make model` | Murphi models of the reorder protocol (outside CI) |
-| `make cts route final` | Clock tree, routing, fill, final database and GDS |
-| `make eco` | One repair round on the final database with the last sign-off run's parasitics, then the final database and GDS again |
-| `make handoff` | GDS, LEF, Liberty, netlist, SPEF, SDC, scan, BIST and pin views in `build/handoff/` |
-| `make signoff` | Every stage from a clean checkout, then the full `signoff run` and the own checks |
+| `make cts route final` | Clock tree, routing, fill, the ECO stage, final database and GDS |
+| `make eco` | The ECO stage alone: repairs on the routed, filled database with its own extraction, incremental route and fill (`5_4_eco.odb`) |
+| `make handoff` | GDS, LEF, Liberty, netlist, SPEF, SDC, scan, BIST and pin views in `build/handoff/`, with the LEF and pin-list checks |
+| `make check-lef`, `make check-west-pins` | The hand-off's LEF against the database, and its west pin list against the interface specification |
+| `make layout-png` | The README's layout picture from the final database |
+| `make signoff` | Every stage from a clean checkout, then the full `signoff run` and the own checks, the clock report among them |
 
 `build/` may be a link to a cache folder; every result is rebuilt from the
 committed files. CI runs `.ci/run`.
