@@ -24,11 +24,11 @@ cts            clock trees, setup and hold repair, clock   ``4_cts.odb``
                report
 route          global route with repair, detailed route    ``5_1_grt.odb``,
                                                            ``5_2_route.odb``
-final          fill, final database, DEF, netlist and GDS  ``5_3_fill.odb``,
+final          fill, ECO round, final database, DEF,       ``5_3_fill.odb``,
+               netlist and GDS                             ``5_4_eco.odb``,
                                                            ``6_final.odb``,
                                                            ``6_final.gds``
-eco            one repair round on the final database      ``6_1_eco.odb``, then
-               with the sign-off parasitics                ``6_final`` again
+eco            the ECO round alone                         ``5_4_eco.odb``
 handoff        the views for the hub                       ``build/handoff/``
 ============== =========================================== =====================
 
@@ -50,7 +50,6 @@ Variable               Use
                        the RTL
 ``FLOW_BUILD``         the build folder
 ``FLOW_THREADS``       OpenROAD threads, 8 by default
-``SIGNOFF_OUT``        the sign-off run whose parasitics ``eco`` reads
 ====================== =========================================================
 
 Every stage fails rather than carry on past a fault:
@@ -362,15 +361,18 @@ only.
 ECO
 ---
 
-``make eco`` runs one round on ``6_final.odb`` with the parasitics of the last
-sign-off run (``SIGNOFF_OUT``, one SPEF per corner): fillers out, a
-``BUFx16f`` on each leaf that carries a macro clock pin, slew, setup and hold
-repair, legalization of the new and resized cells only, fresh wires
-for every net on a changed cell, incremental global route, detailed route,
-fill. It writes ``6_1_eco.odb`` and then rewrites ``6_final`` and the GDS from
-it, so the sign-off run must be repeated afterwards. Setup is repaired to a
-15 ps margin, because this session, with sign-off's parasitics, read the worst
-port path 11 ps better than sign-off did (-0.8 ps against -12.1 ps).
+The ECO stage (``flow/eco.tcl``, ``make eco``) runs between fill and the
+final stage on every build. It reads ``5_3_fill.odb``, extracts it with the
+flow's own extraction, which gives the same SPEF as sign-off's, and reads the
+SDC again on those wires. It then takes the fillers out, repairs slew and
+load, setup at the slow corner to a 5 ps margin and hold at both corners to
+2 ps, legalizes only the new and resized cells, and routes again every net on
+a changed cell. It also routes again every net whose kept wire ends on a
+gcell line over one of its own pins, or touches a pin in two gcells. The
+detailed router gives such a pin to a worker that holds none of its access
+points, and pass-1's first ECO round stopped there with DRT-1231. The stage
+fills again and writes ``5_4_eco.odb``, from which the final stage writes
+``6_final``.
 
 Hand-off
 --------
