@@ -2,9 +2,10 @@
 
 source flow/lib.tcl
 
-# The round times the database's own extraction, which equals sign-off's
-# (runs/correlation.rst), and reads the SDC again on those wires so that the
-# port budgets count from the right register.
+# The round times the database's own extraction, written by
+# flow/eco_extract.tcl and equal to sign-off's (runs/correlation.rst), and
+# reads the SDC again on those wires so that the port budgets count from the
+# right register.
 read_libraries
 read_db [stage_db 5_3_fill]
 set_routing_layers -signal $signal_layers -clock $clock_layers
@@ -12,8 +13,7 @@ set ::clock_tree_built 1
 read_constraints
 set_parasitics
 apply_dont_use
-source flow/parasitics.tcl
-load_parasitics
+read_spef $build_dir/5_3_fill.spef
 read_constraints
 report_slack "before the ECO"
 

@@ -81,7 +81,13 @@ $(eval $(call openroad_stage,fill,$(FLOW_BUILD)/5_2_route.odb flow/fill.tcl $(FL
 
 # ECO round on the filled, routed database with its own extraction: repairs,
 # incremental route and fill again
-$(eval $(call openroad_stage,eco,$(FLOW_BUILD)/5_3_fill.odb flow/eco.tcl flow/parasitics.tcl $(FLOW_LIB) $(FLOW_SDC),5_4_eco))
+$(eval $(call stamp,eco_extract,$(FLOW_BUILD)/5_3_fill.odb flow/eco_extract.tcl $(FLOW_LIB)))
+$(FLOW_BUILD)/5_3_fill.spef: $(FLOW_BUILD)/stamps/eco_extract.md5
+	@mkdir -p $(FLOW_BUILD)/logs
+	@echo "flow: eco_extract"
+	@set -o pipefail; /usr/bin/time -f "flow: eco_extract took %e s" \
+	    $(RUN_OPENROAD) flow/eco_extract.tcl 2>&1 | tee $(FLOW_BUILD)/logs/eco_extract.log
+$(eval $(call openroad_stage,eco,$(FLOW_BUILD)/5_3_fill.odb $(FLOW_BUILD)/5_3_fill.spef flow/eco.tcl $(FLOW_LIB) $(FLOW_SDC),5_4_eco))
 $(eval $(call openroad_stage,final,$(FLOW_BUILD)/5_4_eco.odb flow/final.tcl $(FLOW_LIB),6_final,FLOW_FINAL_FROM=5_4_eco))
 
 # GDS from the final DEF, macros as black boxes

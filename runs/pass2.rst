@@ -191,3 +191,31 @@ The port registers of every interface lie within 30 ps of their clock's
 mean (test pins -29.9 ps, audio egress -15.5 ps, lane ingress -5.3 ps),
 against the 40 ps that 5% of the period allows. The macro pins arrive on
 average 9 ps after the flops.
+
+ECO stage, first attempt
+------------------------
+
+The ECO stage ran on ``5_3_fill.odb`` with 8 threads. Its repairs matched a
+trial session on the same database, where they took setup from -20.8 to
++2.8 ps (estimated wires on the new buffers)::
+
+    [INFO RSZ-0038] Inserted 23 buffers in 14 nets.
+    [INFO RSZ-0051] Resized 1 instances: 0 up, 0 up match, 0 down, 1 VT
+    [INFO RSZ-0033] No hold violations found.
+    eco: 42 nets on changed cells to route again
+    eco: 244 more nets touch a pin on a gcell line or in two gcells
+
+Detailed routing then reported 16,018 nets with pins that their guides did
+not reach, and crashed after 38 minutes::
+
+    Error: net402 7 pin not visited #guides = 47
+    Error: checkConnectivity break, net haddr[5]
+    Command terminated by signal 11
+
+That session had extracted the database itself (``load_parasitics``) before
+it routed. ``extract_parasitics`` rewrites the routed wires without the
+router's patches, so the router found pins of untouched nets unreached. The
+earlier round on pass-1's database had read a SPEF written elsewhere and
+routed without this fault. The extraction now runs in a session of its own
+(``flow/eco_extract.tcl``, which writes ``5_3_fill.spef``), and the round
+reads that SPEF.
