@@ -112,6 +112,34 @@ picosecond. Sign-off printed::
 
 All figures rest on the macros' typical-only timing view and are estimates.
 
+Whole sign-off
+--------------
+
+``signoff run signoff/dptun_rx.toml -D flow=build/pass2 -j 6 --record`` on
+the same copy took 63 minutes and ended::
+
+    SIGNOFF FAIL dptun_rx (not signed off): 25 passed; failed: ir; open: slack, electrical;
+    not applicable: frozen, antenna, rebuilt, levels, faults, record
+    fail drop/VSS: 3.1666 % (at most 3), 22.2 mV at clkbuf_macro_u_reorder_mem_l1_hi_u_macro (82.134, 274.86)
+
+The bench on the RTL and on both netlists (gatesim 24 of 24), coverage
+(100% lines, 99.7% branches), mutants (90%, 95%), equivalence, the RTL
+proof, structure, crossings (758, all listed), placement, macros, the grid,
+power, routing, DRC (0 judged markers, 58,068 in stock classes, on 107 of
+532 windows as the deck samples them), LVS, corners, parasitics, clocks, the
+SDC, exceptions, constraints and goals passed. Power on the workload is
+156.2 mW, of which the macros take 122.1 mW. The static drop is 2.83% on
+VDD and 3.17% on VSS. Power and drop are estimates, because they rest on
+the macros' Liberty and the specification's macro power.
+
+The 17 worst VSS nodes lie in the top row of the reorder pin channels, at
+the register files' own clock buffers and the fillers beside them. Each
+``BUFx16f`` switches two 25 fF clock pins every cycle from the row next to
+the core's top edge, where the clock-tree stage put it, level with the
+macro's first clock pin. Pass-1 had no such cell there and read 2.58%. The
+buffers should stand lower on the pin edge, nearer the middle of the
+macro, which needs a new clock-tree stage.
+
 Causes
 ------
 

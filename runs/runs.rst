@@ -165,4 +165,5 @@ typical-only timing view are estimates.
      - 0 routing markers
      - 16,781
      - ``pass2.rst``: routing, hold and clock slew closed; one setup
-       endpoint and two slews left for the ECO stage
+       endpoint and two slews left for the ECO stage; the whole sign-off
+       fails only on VSS drop (3.17%)

@@ -23,14 +23,17 @@ in a die of 187.056 x 278.640 um, 53% utilized by the frozen RTL's cells
 and macros at height 1.5 x width.
 
 The second pass (`runs/pass2.rst`) rebuilt every stage from synthesis to
-GDS and closed what the first pass missed in routing, hold and clock slew.
-Sign-off of its routed database, before the ECO stage, left one setup
-endpoint at -20.8 ps at the slow corner and two slow-corner slews at
-0.3721 ns, each listed in `signoff/pending` with its cause. The ECO stage
-(`flow/eco.tcl`, between fill and final) repairs them on the database's own
-extraction, which now equals sign-off's (`runs/correlation.rst`). The
-flow's timing views before that fix timed no wires after routing, which is
-why pass-1's flow figures read better than sign-off's.
+GDS at commit eb38b4a, and one whole `signoff run --record` judged its final
+database before the ECO stage (run pass-2 in `runs/runs.rst`), which ended in
+SIGNOFF FAIL with 25 checks passed. It closed
+what the first pass missed in routing, hold and clock slew. Four items stay
+in `signoff/pending`, each with its figure and cause: one setup endpoint at
+-20.8 ps at the slow corner (func and bist), two slow-corner slews at
+0.3721 ns, and the static VSS drop at 3.17% against 3%. The first two are
+what the ECO stage (`flow/eco.tcl`, between fill and final) repairs, on the
+database's own extraction, which now equals sign-off's
+(`runs/correlation.rst`). The ECO stage has not yet finished on pass-2, and
+the drop needs a placement change at the register files' clock buffers.
 
 `make signoff` has not been run end to end from a clean checkout. The two
 passes ran the same stages one target at a time.
@@ -41,29 +44,29 @@ IR drop.
 
 | Target | Specification | Measured | Commit, run | State |
 |---|---|---|---|---|
-| Lane throughput | 96 bits per cycle, never stalled | 96.00 | 95d2d24, pass-1 (`test=workload`) | met |
-| Egress peak | 128 bits per cycle | 128.00 | 95d2d24, pass-1 | met |
-| First 16 bytes out | at most 16 cycles | 10 | 95d2d24, pass-1 | met |
-| BIST pass | under 4,000 cycles | 2,571 | 95d2d24, pass-1 (`test=bist`) | met |
-| Bench, coverage | all runs pass; 90% lines and branches | 12 of 12 runs, also on both netlists; 100% lines, 99.7% branches | 95d2d24, pass-1 | met |
-| Mutants | 85% of 30, 70% of 20 | 90%, 95% | 95d2d24, pass-1 | met |
+| Lane throughput | 96 bits per cycle, never stalled | 96.00 | eb38b4a, pass-2 (`test=workload`) | met |
+| Egress peak | 128 bits per cycle | 128.00 | eb38b4a, pass-2 | met |
+| First 16 bytes out | at most 16 cycles | 10 | eb38b4a, pass-2 | met |
+| BIST pass | under 4,000 cycles | 2,571 | eb38b4a, pass-2 (`test=bist`) | met |
+| Bench, coverage | all runs pass; 90% lines and branches | 12 of 12 runs, also on both netlists; 100% lines, 99.7% branches | eb38b4a, pass-2 | met |
+| Mutants | 85% of 30, 70% of 20 | 90%, 95% | eb38b4a, pass-2 | met |
 | Reorder protocol models | no error or deadlock | 4 configurations pass | e869a4e, `make model` | met |
-| Size | about 80,000 cells after trial synthesis (ceiling 150,000) | 85,744 synthesized, 79,170 logic cells at REORDER_DEPTH 8 | 95d2d24, pass-1 | met |
+| Size | about 80,000 cells after trial synthesis (ceiling 150,000) | 85,744 synthesized, 79,170 logic cells at REORDER_DEPTH 8 | eb38b4a, pass-2 | met |
 | Utilization | 53% | 53.04% at floorplan, 62.61% routed | eb38b4a, pass-2 | met at floorplan |
 | Outline | height 1.5 x width, fixed at RTL freeze | core 182.736 x 274.320 um, die 52,121.3 um2 | eb38b4a, pass-2 | fixed |
-| clk_core setup, SS with OCV | 1.25 GHz (0.8 ns) | WNS -20.8 ps at 1 endpoint (estimate) | eb38b4a, pass-2 before ECO | open |
-| Hold, every mode and corner | 0 ps or better | +2.9 ps at FF (estimate) | eb38b4a, pass-2 before ECO | met |
-| hclk setup | 400 MHz | met (estimate) | eb38b4a, pass-2 before ECO | met |
-| Clock slew at flops, TT | at most 60 ps | 29.6 ps | eb38b4a, pass-2 before ECO | met |
-| Port register skew | 5% of the period | within (clocks check) | eb38b4a, pass-2 before ECO | met |
-| Slew, capacitance | Liberty and SDC limits | 2 pins at 0.3721 ns (0.32) | eb38b4a, pass-2 before ECO | open |
+| clk_core setup, SS with OCV | 1.25 GHz (0.8 ns) | WNS -20.8 ps at 1 endpoint (estimate) | eb38b4a, pass-2 | open |
+| Hold, every mode and corner | 0 ps or better | +2.9 ps at FF (estimate) | eb38b4a, pass-2 | met |
+| hclk setup | 400 MHz | met (estimate) | eb38b4a, pass-2 | met |
+| Clock slew at flops, TT | at most 60 ps | 29.6 ps | eb38b4a, pass-2 | met |
+| Port register skew | 5% of the period (ASAP7) | worst 45.6 ps, each clock within its limit (clocks check) | eb38b4a, pass-2 | met |
+| Slew, capacitance | Liberty and SDC limits | 2 pins at 0.3721 ns (0.32) | eb38b4a, pass-2 | open |
 | SLVT share | at most 28% | 3.68% of 108,800 cells | eb38b4a, pass-2 (`check_slvt`) | met |
 | Scan | 16 chains within 10%, shift simulated | 1,397 to 1,398 flops, 1 lockup; all 16 shift | 95d2d24, pass-1 (`check_scan`, `scan_sim`) | met |
-| Power, workload | | 160.6 mW, macros 122.1 mW (estimate) | 95d2d24, pass-1 | recorded |
-| Static IR drop | at most 3% per rail | VDD 2.37%, VSS 2.58% (estimate) | 95d2d24, pass-1 | met |
-| Routing | M1 to M7 signal, M8 and M9 power | no overflow; 0 markers | eb38b4a, pass-2 before ECO | met |
-| DRC, LVS | no class beyond a stock block's | DRC 0 judged markers, LVS 7 of 7 | 95d2d24, pass-1 | met |
-| Equivalence, crossings | proved, every crossing listed | equiv 6 of 6, 758 crossings listed | 95d2d24, pass-1 | met |
+| Power, workload | | 156.2 mW, macros 122.1 mW (estimate) | eb38b4a, pass-2 | recorded |
+| Static IR drop | at most 3% per rail | VDD 2.83%, VSS 3.17% (estimate) | eb38b4a, pass-2 | open |
+| Routing | M1 to M7 signal, M8 and M9 power | no overflow; 0 markers | eb38b4a, pass-2 | met |
+| DRC, LVS | no class beyond a stock block's | DRC 0 judged markers, LVS 7 of 7 | eb38b4a, pass-2 | met |
+| Equivalence, crossings | proved, every crossing listed | equiv 6 of 6, 758 crossings listed | eb38b4a, pass-2 | met |
 
 ## Release 1.0
 
