@@ -247,3 +247,31 @@ earlier round on pass-1's database had read a SPEF written elsewhere and
 routed without this fault. The extraction now runs in a session of its own
 (``flow/eco_extract.tcl``, which writes ``5_3_fill.spef``), and the round
 reads that SPEF.
+
+ECO stage, second attempt
+-------------------------
+
+With the extraction in its own stage (82 s), the round made the same
+repairs and routed the same 286 nets with 6 threads. No pin went unreached,
+and the markers fell from 3,699 after the first iteration to 0 after the
+sixth::
+
+    [INFO DRT-0199]   Number of violations = 3699.
+    [INFO DRT-0199]   Number of violations = 477.
+    ...
+    [INFO DRT-0199]   Number of violations = 0.
+    eco: 0 violations after detailed route
+    flow: eco took 3693.11 s
+
+The final stage and the GDS were then written from ``5_4_eco.odb``. The
+flow's own report on that final database, timed on its extraction as
+sign-off times it, reads::
+
+    report: 6_final func slow (extracted wires): setup WNS 3.0 ps, TNS 0.0 ps, 0 failing; hold WNS 12.5 ps ...
+    report: 6_final func fast (extracted wires): setup WNS 161.2 ps ... hold WNS 3.1 ps, TNS 0.0 ps, 0 failing
+
+with no slew, capacitance or fanout violator at either corner, and
+``check_floorplan`` passes on it. The bist and shift modes were not
+reported, and the database after the ECO stage has not had a whole sign-off
+run, so its IR drop, DRC and LVS are not judged. Most of the round's hour is
+the detailed router's first iteration over the whole die.
