@@ -32,8 +32,11 @@ in `signoff/pending`, each with its figure and cause: one setup endpoint at
 0.3721 ns, and the static VSS drop at 3.17% against 3%. The first two are
 what the ECO stage (`flow/eco.tcl`, between fill and final) repairs, on the
 database's own extraction, which now equals sign-off's
-(`runs/correlation.rst`). The ECO stage has not yet finished on pass-2, and
-the drop needs a placement change at the register files' clock buffers.
+(`runs/correlation.rst`). On pass-2 the stage routed clean, and the flow's
+view of the result meets setup (+3.0 ps at SS) and hold (+3.1 ps at FF) in
+func with no slew or load violator. That database has not had a whole
+sign-off run. The drop needs a placement change at the register files'
+clock buffers.
 
 `make signoff` has not been run end to end from a clean checkout. The two
 passes ran the same stages one target at a time.
