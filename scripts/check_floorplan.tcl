@@ -11,21 +11,11 @@ set tech [ord::get_db_tech]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
 set die [$block getDieArea]
-set misses 0
+source scripts/check_lib.tcl
 
 proc um {value} {
     global dbu
     return [expr {double($value) / $dbu}]
-}
-
-proc verdict {item ok detail} {
-    global misses
-    if {$ok} {
-        puts "check: $item: ok ($detail)"
-    } else {
-        puts "check: $item: MISS ($detail)"
-        incr misses
-    }
 }
 
 proc property {name} {
