@@ -271,7 +271,16 @@ sign-off times it, reads::
     report: 6_final func fast (extracted wires): setup WNS 161.2 ps ... hold WNS 3.1 ps, TNS 0.0 ps, 0 failing
 
 with no slew, capacitance or fanout violator at either corner, and
-``check_floorplan`` passes on it. The bist and shift modes were not
-reported, and the database after the ECO stage has not had a whole sign-off
-run, so its IR drop, DRC and LVS are not judged. Most of the round's hour is
+``check_floorplan`` and ``check_scan`` pass on it. ``signoff run --only
+parasitics,slack,electrical`` (12 jobs, 11 minutes) then judged it::
+
+    FAIL  electrical   19 of 20 items passed, 642 s
+            fail pending/slew/*/SS: nothing fails under the pending row ...: remove the row
+    FAIL  slack        63 of 65 items passed, 655 s
+            fail pending/setup/func/SS: nothing fails under the pending row ...: remove the row
+
+Setup is +3.0 ps at SS in func and bist, hold +3.1 ps at FF in every mode,
+and nothing else fails, so those rows are gone from ``signoff/pending``. The
+database after the ECO stage has not had a whole sign-off run, so its IR
+drop, DRC, LVS, routing check and gate-level bench are not judged. Most of the round's hour is
 the detailed router's first iteration over the whole die.

@@ -167,3 +167,14 @@ typical-only timing view are estimates.
      - ``pass2.rst``: routing, hold and clock slew closed; one setup
        endpoint and two slews left for the ECO stage; the whole sign-off
        fails only on VSS drop (3.17%)
+   * - pass-2 ECO
+     - ea74db1
+     - ECO stage, final, GDS; sign-off slack and electrical
+     - +3.0
+     - 0
+     - +3.1 (FF)
+     - n/a
+     - 0 router markers (not judged)
+     - n/a
+     - ``pass2.rst``: second attempt routes clean; slack and electrical pass
+       in every mode and corner

@@ -26,17 +26,17 @@ The second pass (`runs/pass2.rst`) rebuilt every stage from synthesis to
 GDS at commit eb38b4a, and one whole `signoff run --record` judged its final
 database before the ECO stage (run pass-2 in `runs/runs.rst`), which ended in
 SIGNOFF FAIL with 25 checks passed. It closed
-what the first pass missed in routing, hold and clock slew. Four items stay
-in `signoff/pending`, each with its figure and cause: one setup endpoint at
--20.8 ps at the slow corner (func and bist), two slow-corner slews at
-0.3721 ns, and the static VSS drop at 3.17% against 3%. The first two are
-what the ECO stage (`flow/eco.tcl`, between fill and final) repairs, on the
-database's own extraction, which now equals sign-off's
-(`runs/correlation.rst`). On pass-2 the stage routed clean, and the flow's
-view of the result meets setup (+3.0 ps at SS) and hold (+3.1 ps at FF) in
-func with no slew or load violator. That database has not had a whole
-sign-off run. The drop needs a placement change at the register files'
-clock buffers.
+what the first pass missed in routing, hold and clock slew, and left one
+setup endpoint at -20.8 ps, two slow-corner slews and the static VSS drop
+at 3.17% against 3%. The ECO stage (`flow/eco.tcl`, between fill and
+final), on the database's own extraction, which now equals sign-off's
+(`runs/correlation.rst`), then repaired the setup endpoint and the slews.
+Sign-off's slack and electrical checks on the database after the ECO stage
+pass in every mode and corner (setup +3.0 ps at SS, hold +3.1 ps at FF).
+The VSS drop is the one item left in `signoff/pending`. It needs the
+register files' clock buffers placed away from the core's top edge, and so
+a new clock-tree stage. The database after the ECO stage has not had a
+whole sign-off run.
 
 `make signoff` has not been run end to end from a clean checkout. The two
 passes ran the same stages one target at a time.
@@ -57,12 +57,12 @@ IR drop.
 | Size | about 80,000 cells after trial synthesis (ceiling 150,000) | 85,744 synthesized, 79,170 logic cells at REORDER_DEPTH 8 | eb38b4a, pass-2 | met |
 | Utilization | 53% | 53.04% at floorplan, 62.61% routed | eb38b4a, pass-2 | met at floorplan |
 | Outline | height 1.5 x width, fixed at RTL freeze | core 182.736 x 274.320 um, die 52,121.3 um2 | eb38b4a, pass-2 | fixed |
-| clk_core setup, SS with OCV | 1.25 GHz (0.8 ns) | WNS -20.8 ps at 1 endpoint (estimate) | eb38b4a, pass-2 | open |
-| Hold, every mode and corner | 0 ps or better | +2.9 ps at FF (estimate) | eb38b4a, pass-2 | met |
+| clk_core setup, SS with OCV | 1.25 GHz (0.8 ns) | WNS +3.0 ps in func and bist (estimate) | ea74db1, pass-2 after its ECO stage (sign-off slack check) | met |
+| Hold, every mode and corner | 0 ps or better | +3.1 ps at FF (estimate) | ea74db1, pass-2 after its ECO stage | met |
 | hclk setup | 400 MHz | met (estimate) | eb38b4a, pass-2 | met |
 | Clock slew at flops, TT | at most 60 ps | 29.6 ps | eb38b4a, pass-2 | met |
 | Port register skew | 5% of the period (ASAP7) | worst 45.6 ps, each clock within its limit (clocks check) | eb38b4a, pass-2 | met |
-| Slew, capacitance | Liberty and SDC limits | 2 pins at 0.3721 ns (0.32) | eb38b4a, pass-2 | open |
+| Slew, capacitance | Liberty and SDC limits | no violator | ea74db1, pass-2 after its ECO stage (sign-off electrical check) | met |
 | SLVT share | at most 28% | 3.68% of 108,800 cells | eb38b4a, pass-2 (`check_slvt`) | met |
 | Scan | 16 chains within 10%, shift simulated | 1,397 to 1,398 flops, 1 lockup; all 16 shift | 95d2d24, pass-1 (`check_scan`, `scan_sim`) | met |
 | Power, workload | | 156.2 mW, macros 122.1 mW (estimate) | eb38b4a, pass-2 | recorded |
