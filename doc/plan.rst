@@ -114,7 +114,11 @@ parts, all in LVT buffers with clock wires on M5 to M7:
 - Each macro has its own ``BUFx16f`` outside its pin edge, fed from the
   parent of the leaf that clocks most of the macro's collar flops, so that
   the macro is clocked at the level of its collar. A macro clock pin loads
-  25 fF, which is why it does not share a ``BUFx8`` leaf with flops.
+  25 fF, which is why it does not share a ``BUFx8`` leaf with flops. The
+  buffer stands level with the first clock pin, centred on the nearest M5
+  ground strap of the core grid beside the pin edge. A register-file
+  channel has one or two such straps, which alone feed its rails, and a
+  buffer 4.5 um along the rail from its strap gave pass-2's worst VSS drop.
 
 ``hclk`` drives a tree of its own over the register area in the north-east.
 

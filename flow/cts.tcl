@@ -59,6 +59,43 @@ clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
 set master [[ord::get_db] findMaster $macro_leaf_buffer]
 set dbu [$block getDbUnitsPerMicron]
 set gap [expr {round(($macro_halo + 0.5) * $dbu)}]
+
+# centres of the core grid's M5 ground straps, the site and row grid
+set strap_reach [expr {round(12.0 * $dbu)}]
+set ground_straps {}
+foreach swire [[$block findNet VSS] getSWires] {
+    foreach box [$swire getWires] {
+        if {[$box isVia] || [[$box getTechLayer] getName] ne "M5"} continue
+        if {[$box getDY] < [$box getDX]} continue
+        # the macro grid's straps over a macro feed its pins, not the rails
+        set centre [expr {([$box xMin] + [$box xMax]) / 2}]
+        set over_macro 0
+        foreach other [$block getInsts] {
+            if {![[$other getMaster] isBlock]} continue
+            set other_box [$other getBBox]
+            if {$centre >= [$other_box xMin] && $centre <= [$other_box xMax] &&
+                [$box yMin] < [$other_box yMax] && [$box yMax] > [$other_box yMin]} {
+                set over_macro 1
+                break
+            }
+        }
+        if {$over_macro} continue
+        lappend ground_straps [list [expr {([$box xMin] + [$box xMax]) / 2}] [$box yMin] [$box yMax]]
+    }
+}
+if {![llength $ground_straps]} {
+    error "cts: no M5 ground strap found on VSS"
+}
+set first_row [lindex [$block getRows] 0]
+set site_width [[$first_row getSite] getWidth]
+set row_height [[$first_row getSite] getHeight]
+set site_x0 [lindex [$first_row getOrigin] 0]
+set row_y0 [lindex [$first_row getOrigin] 1]
+foreach row [$block getRows] {
+    set site_x0 [expr {min($site_x0, [lindex [$row getOrigin] 0])}]
+    set row_y0 [expr {min($row_y0, [lindex [$row getOrigin] 1])}]
+}
+set taken {}
 dict for {name entry} $macros {
     lassign $entry inst pins collar
     set count {}
@@ -86,15 +123,42 @@ dict for {name entry} $macros {
         $iterm connect $net
     }
 
-    # place it outside the pin edge, level with the first pin
+    # Place it outside the pin edge, level with the first pin, centred on the
+    # nearest ground strap of the core grid (M5) beside that edge. The rails
+    # of a channel between two macros are fed only by the straps inside the
+    # channel; on pass-2 the buffer stood 4.5 um along its rail from the one
+    # ground strap of its channel, and its node read the block's worst VSS
+    # drop (3.17% against 3%).
     set pin_box [[lindex $pins 0] getBBox]
     set macro_box [$inst getBBox]
-    if {[$pin_box xMin] - [$macro_box xMin] < [$macro_box xMax] - [$pin_box xMax]} {
-        set x [expr {[$macro_box xMin] - $gap - [$master getWidth]}]
-    } else {
-        set x [expr {[$macro_box xMax] + $gap}]
-    }
+    set west [expr {[$pin_box xMin] - [$macro_box xMin] < [$macro_box xMax] - [$pin_box xMax]}]
     set y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+    if {$west} {
+        set lo [expr {[$macro_box xMin] - $strap_reach}]
+        set hi [expr {[$macro_box xMin] - $gap - [$master getWidth] / 2}]
+    } else {
+        set lo [expr {[$macro_box xMax] + $gap + [$master getWidth] / 2}]
+        set hi [expr {[$macro_box xMax] + $strap_reach}]
+    }
+    set strap ""
+    foreach strap_entry $ground_straps {
+        lassign $strap_entry centre strap_y0 strap_y1
+        if {$centre < $lo || $centre > $hi || $y < $strap_y0 || $y > $strap_y1} continue
+        if {$strap eq "" || abs($centre - ($west ? $hi : $lo)) < abs($strap - ($west ? $hi : $lo))} {
+            set strap $centre
+        }
+    }
+    if {$strap eq ""} {
+        error "cts: no ground strap within [expr {$strap_reach / $dbu}] um of the clock pin edge of $name"
+    }
+    set x [expr {$strap - [$master getWidth] / 2}]
+    set x [expr {$x - ($x - $site_x0) % $site_width}]
+    # buffers that share a channel stand two rows apart
+    set y [expr {$y - ($y - $row_y0) % $row_height}]
+    while {[dict exists $taken "$x $y"]} {
+        set y [expr {$y - 2 * $row_height}]
+    }
+    dict set taken "$x $y" $name
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
     puts "cts: $name clocked by clkbuf_macro_$tag ([$master getName]) from [[$leaf_input getNet] getName], the parent of $best with [dict get $count $best] of [llength $collar] collar flops"

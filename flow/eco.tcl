@@ -71,6 +71,17 @@ dict for {name net} $changed {
 }
 puts "eco: [dict size $changed] nets on changed cells to route again"
 
+# With no cell changed, the routed database stands as it was: fill again
+# and save it without a new route.
+if {![dict size $changed]} {
+    puts "eco: no cell changed; the routes are kept and not routed again"
+    filler_placement $fill_cells
+    global_connect
+    check_placement -verbose
+    save_stage 5_4_eco
+    exit
+}
+
 # Kept wires that the last detailed route split at a worker edge can end on a
 # gcell line over one of their own pins. detailed_route then gives the pin to
 # the worker beyond the line, which holds none of its access points, and stops

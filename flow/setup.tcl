@@ -102,12 +102,16 @@ set north_pin_layers {M5 M7}
 
 # placement and repair
 set place_density 0.60
-# Sign-off read pass-1's worst setup path 11.3 ps below the flow's own view
-# of it (-12.1 against -0.8 ps) and hold at one macro pin about 10 ps below,
-# so every repair after the clock tree keeps these margins (ps). Placement
-# repair works on estimated wires and keeps none.
+# Repair margins (ps) after the clock tree, from the correlation of each
+# stage's view with sign-off's (runs/correlation.rst, Stage views and
+# margins): the global-route view reads setup up to 23.0 ps better than
+# sign-off at the 99th percentile of register paths, and hold up to 5.9 ps.
+# Hold keeps 15 ps: a top level's flat timing can read hold inside a block
+# a few ps worse than the block alone, and pass-2 met hold at FF by 2.9 ps
+# with 15. Placement repair works on estimated wires and ideal clocks and keeps
+# none.
 set setup_margin_place 0
-set setup_margin 15
+set setup_margin 23
 set hold_margin 15
 # Pass-1 left 9 pins at 0.3325 ns of the 0.32 ns slew limit, so repair_design
 # keeps slew and load this many percent inside their limits.

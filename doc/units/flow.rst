@@ -49,7 +49,7 @@ Variable               Use
 ``FLOW_RTL``           the RTL file list, for a test top or a frozen copy of
                        the RTL
 ``FLOW_BUILD``         the build folder
-``FLOW_THREADS``       OpenROAD threads, 8 by default
+``FLOW_THREADS``       OpenROAD threads, 8 by default (12 in the release run)
 ====================== =========================================================
 
 Every stage fails rather than carry on past a fault:
@@ -311,8 +311,10 @@ Clock tree
 (``clk``, and ``wclk`` and ``rclk`` of the register files) are taken off
 their net, so that the tree builder does not give them a tree of their own.
 Once the tree is built, each macro gets a ``BUFx16f`` of its own, placed
-outside its pin edge level with its first clock pin and fed from the parent
-net of the leaf that clocks most of its wrapper's flops. The macro is then
+outside its pin edge level with its first clock pin, centred on the nearest
+M5 ground strap of the core grid, and fed from the parent net of the leaf
+that clocks most of its wrapper's flops. Two buffers that share a strap
+stand two rows apart. The macro is then
 clocked at the leaf level of its collar over a wire of a few microns. A
 macro clock pin loads 25 fF, more than a whole leaf of flops, so the buffer
 is the largest one. ``hclk`` drives a small tree in the north-east corner.
@@ -322,10 +324,12 @@ The tree uses LVT buffers (``BUFx12`` at the root, ``BUFx4`` to ``BUFx12``
 below), with clock wires estimated on M5 instead of the platform's average
 clock wire, and without non-default rules. Then the SDC is read again with
 ``clock_tree_built`` set, so that the port budgets count from the mean clock
-arrival, setup is repaired at the slow corner and hold at both corners, each
-with a margin of 15 ps, and the cells are legalized again. The margins cover
-the gap between the flow's timing view and sign-off's, which was 11.3 ps on
-the worst setup path and about 10 ps on the worst hold path of pass-1. Hold repair may use the
+arrival, setup is repaired at the slow corner with a margin of 23 ps and hold at
+both corners with 15 ps, and the cells are legalized again. Setup's margin
+is the 99th percentile of the gap between the global-route view and
+sign-off's (runs/correlation.rst). Hold keeps more than its 6 ps gap,
+because a top level's flat timing can read hold inside the block a few ps
+worse than the block alone. Hold repair may use the
 ``HB1xp67`` to ``HB4xp67`` delay cells, which are otherwise kept out of the
 netlist with the other ``xp`` cells.
 
@@ -372,7 +376,8 @@ gcell line over one of its own pins, or touches a pin in two gcells. The
 detailed router gives such a pin to a worker that holds none of its access
 points, and pass-1's first ECO round stopped there with DRT-1231. The stage
 fills again and writes ``5_4_eco.odb``, from which the final stage writes
-``6_final``.
+``6_final``. When no repair changes a cell, the routes are kept as they are,
+and the stage only fills again.
 
 Hand-off
 --------
