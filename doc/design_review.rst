@@ -1,17 +1,26 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had no part in it
-and were given only the requirements and the plan. They worked concrete cases
-through it and reported only faults that they could show with a failing case.
-A second review of the plan added cases C1 to C6. The table keeps each case,
-its severity, the fix that the plan and the specification now carry, and the
-test or run that covers it. Bench runs are named by their plusargs
-(``test=NAME``).
+The plan was reviewed before design work against the requirements alone, and
+every fault was reported with a concrete failing case. A second review of the
+plan added cases C1 to C6. The table keeps each case, its severity, the fix
+that the plan and the specification now carry, and the test or run that
+covers it.
+
+Bench entries are runs of the testbench, named by their plusargs
+(``test=NAME``). The twelve runs that the sign-off bench check makes are
+listed in ``design.json``, which the sign-off configuration reads. All twelve
+passed in pass-2's whole sign-off (eb38b4a, ``runs/pass2.rst``), on the RTL
+and on the synthesized and final netlists. The reorder protocol models in
+``model/murphi`` passed ``make model`` in all four configurations at e869a4e.
+Floorplan entries name checks of ``scripts/check_floorplan.tcl``, which
+passed on pass-2's final database after its ECO stage (ea74db1). Sign-off
+entries name the check and the run that judged it. Timing and IR drop
+figures rest on the macros' typical-only views and are estimates.
 
 .. list-table::
    :header-rows: 1
-   :widths: 5 33 8 30 24
+   :widths: 5 30 8 29 28
 
    * - Case
      - Failing case
@@ -27,7 +36,10 @@ test or run that covers it. Bench runs are named by their plusargs
      - Each ready drives only the load enables of its port register and a
        two-entry skid buffer (``reg_slice``). The AHB address phase is decoded
        straight into the ``hreadyout`` and ``hrdata`` flops.
-     - ``test=ready``; ``test=ahb``; sign-off timing of the ready paths
+     - ``test=ready`` (seeds 1 and 2) and ``test=ahb`` (reads after IDLE
+       cycles). The sign-off slack check on pass-2 after its ECO stage
+       (ea74db1) finds no failing endpoint in any mode or corner. Pass-1
+       failed it on 44 endpoints from ``aud1_ready``.
    * - R2
      - A quiet lane past the timeout leaves a stale head that no rule removes.
        After ``rst_core_n`` alone, a constant expected number can sit more
@@ -37,7 +49,10 @@ test or run that covers it. Bench runs are named by their plusargs
        and every lane holding a head or the timeout past, the expected number
        jumps to the earliest head. The start-up rule of C6 sets it after
        reset.
-     - Murphi models (``make model``); ``test=lanes``; ``test=resets``
+     - The reorder models (``reorder_msg.m`` with quiet lanes, late discard,
+       jump and start-up, ``reorder_merge.m`` with the timeout counter).
+       ``test=lanes`` (quiet lane and late packet, lost packets, sequence
+       wrap) and ``test=resets`` (traffic after ``rst_core_n`` alone).
    * - R3
      - A header declares 64 bytes and eop comes after 24: cut-through output
        waits for word 1 forever, or the next packet's payload becomes this
@@ -46,14 +61,18 @@ test or run that covers it. Bench runs are named by their plusargs
      - Ingress completes every accepted packet to its declared length with
        pad words and an error flag, and drops words past the length. Both are
        counted.
-     - Murphi message model (truncation); ``test=shapes``
+     - ``test=shapes`` (seeds 1 and 2), with eop after 6 words of a 64-byte
+       packet and words past the length. The message-level model
+       ``reorder_msg.m`` checks err at eop of a truncated packet that keeps
+       its declared length. The pad words themselves are outside the models.
    * - R4
      - Three writes, then ``rst_core_n`` alone: a toggle handshake re-applies
        only the third write, and after four writes nothing.
      - serious
      - Both ends of every handshake are reset by either reset. After either
        reset the whole image is sent before lanes open.
-     - ``test=resets``
+     - ``test=resets`` (configured hop and streams, then ``hresetn`` alone
+       and ``rst_core_n`` alone)
    * - R5
      - A first-cycle AHB write after ``hresetn`` rises is completed with
        OKAY while the slave is still held in reset. A packet in the first
@@ -63,39 +82,55 @@ test or run that covers it. Bench runs are named by their plusargs
        accepts the first cycle. Lane words are discarded and counted until
        the image is loaded (C2). The interface specification states the
        first accepting cycle of each port.
-     - ``test=resets``
+     - ``test=resets`` (an AHB write in the first cycle after ``hresetn``,
+       lane words from the first cycle after ``rst_core_n``)
    * - R6
      - 32 SDPs of 32 bytes fill a 128 x 64 store exactly, so the header bytes
        have nowhere to go.
      - serious
      - A 32-entry 32-bit header array per stream in flops, parity
        regenerated at egress. Cell area estimate raised to 9,500 um2.
-     - ``test=sdp``; first synthesis area (runs table)
+     - ``test=sdp`` (32 SDPs per stream held, then drained). Synthesis run
+       synth-d8 (0962c4a) gave 12,220 um2 of cells, above the estimate, and
+       the outline follows from that figure.
    * - R7
      - Three buffered SDPs for one stream leave the merge in 6 cycles and need
        8 store writes, with no cycle left for reads.
      - minor
-     - An 8-entry write queue ahead of each store; writes take priority.
-     - ``test=sdp``
+     - An 8-entry write queue ahead of each store. Writes take priority.
+     - ``test=sdp`` (back-to-back SDP bursts on one stream, SDP bursts
+       against the write queue)
    * - R8
      - Rows in 10 um channels between jitter macros get no taps.
      - serious
-     - Channels of 14 um; the jitter block is about 95 um wide.
-     - ``signoff run --early`` tap rule; the floorplan check of channel
-       widths
+     - Channels of 14 um. The jitter block is about 95 um wide.
+     - The tap rule of the sign-off placement check, passed in the early run
+       on the placed database (``runs/early.rst``) and in pass-2's whole
+       sign-off. The floorplan check "channels between macros" (at least
+       14 um).
    * - R9
      - Six register files facing south need 202 um of edge where 136 um is
        free.
      - minor
      - Three mirrored pairs (MY, R0) around one 14 um channel per lane.
-     - The floorplan check of macro orientation
+     - The floorplan checks "macro orientation" (every macro R0 or MY) and
+       "shared pin channels" (seven pairs facing one channel, three of them
+       in the reorder row).
    * - R10
      - Liberty gives each macro clock pin 3.36 mW at 1.25 GHz, and sign-off
        adds the specification's 3 and 1.5 mW on top.
      - minor
-     - None: the limits count the specification's figures, so the drop is
-       pessimistic by the Liberty clock power. The plan says so.
-     - ``signoff`` ir
+     - None for the accounting. The limits count the specification's
+       figures, so the drop is pessimistic by the Liberty clock power, as the
+       plan states (Budgets). Pass-2's worst VSS nodes lie at the register
+       files' own clock buffers (``BUFx16f``, two 25 fF clock pins each),
+       which the clock-tree stage had put level with the first clock pin next
+       to the core's top edge. That stage now places each of these buffers
+       on the nearest M5 ground strap beside the pin edge.
+     - The sign-off ir check failed on pass-2 (eb38b4a) at 3.17% on VSS
+       (22.2 mV, 3% allowed) and read 2.83% on VDD. Pass-1 read 2.58% on VSS
+       without these buffers. No recorded run has judged the new buffer
+       placement, so the check stays open in ``signoff/pending``.
    * - C1
      - At zero skew and depth 16, lane 0 carries a 252-byte packet (65 lane
        cycles) while lanes 1 and 2 carry one-word packets every 3 cycles. No
@@ -104,39 +139,47 @@ test or run that covers it. Bench runs are named by their plusargs
      - serious
      - Each lane has REORDER_DEPTH + 24 descriptors. REORDER_DEPTH then sets
        only the skew absorbed.
-     - ``test=lanes`` (zero-skew mixed lengths)
+     - ``test=lanes`` (mixed lengths at zero skew, with a 252-byte packet on
+       lane 0 against 1- to 16-byte packets on lanes 1 and 2, and descriptor
+       capacity)
    * - C2
      - A packet four cycles after ``rst_core_n`` rises must be received by
        one rule and lost by another, and is not counted.
      - serious
      - After either reset, lane words are discarded and counted until the
-       image is loaded; reception starts at the next sop; CFG_STATUS.cfg_open
-       shows the state.
-     - ``test=resets``
+       image is loaded. Reception starts at the next sop, and
+       CFG_STATUS.cfg_open shows the state.
+     - ``test=resets`` (lane words from the first cycle after ``rst_core_n``
+       must be discarded and counted, and CFG_STATUS is read during a long
+       core reset)
    * - C3
      - A pipelined read of register A in the data phase of a write of A
        returns the old value.
      - serious
      - One wait state when a read's address phase meets a write's data phase
-       on the same register; the read returns the new value.
-     - ``test=ahb`` (back-to-back write and read)
+       on the same register. The read returns the new value.
+     - ``test=ahb`` (every configuration register written and read back to
+       back, and random back-to-back traffic). The testbench checks the wait
+       states of every AHB transfer in every run.
    * - C4
      - The NCO follows the source rate whatever the buffer holds, so each
-       lost audio packet lowers the level for good; 32 losses empty the
+       lost audio packet lowers the level for good. 32 losses empty the
        buffer.
      - serious
-     - Output starts at AUD_START and restarts there after an underflow; the
-       level's deviation from AUD_START enters the loop at low gain;
+     - Output starts at AUD_START and restarts there after an underflow. The
+       level's deviation from AUD_START enters the loop at low gain, and
        underflow and overflow are specified.
-     - ``test=audio``
+     - ``test=audio`` (underflow and restart, restart at the start level,
+       jitter buffer overflow, DPLL lock)
    * - C5
-     - With ``strm_ready`` low for 60 cycles, 15 SDPs queue; after release the
-       merge sends one every 3 cycles and the 8-entry write queue overflows
-       with the store mostly empty, losing data inside SDPs.
+     - With ``strm_ready`` low for 60 cycles, 15 SDPs queue. After release
+       the merge sends one every 3 cycles and the 8-entry write queue
+       overflows with the store mostly empty, losing data inside SDPs.
      - serious
      - A nearly full write queue stalls strip and merge as ``strm_ready``
        does.
-     - ``test=sdp`` (stall case)
+     - ``test=sdp`` (SDPs behind a stalled video word, SDP bursts against
+       the write queue)
    * - C6
      - Lane 0 is 20 cycles behind lanes 1 and 2 after reset. The first head
        to arrive (1) sets the expected number, so packet 0 is later discarded
@@ -144,4 +187,46 @@ test or run that covers it. Bench runs are named by their plusargs
      - serious
      - After reset, wait until every lane holds a head or the skew timeout
        expires, then start at the earliest head.
-     - Murphi models; ``test=lanes`` (start-up skew)
+     - The start-up rule of both reorder models. Under the rejected rule, in
+       which the first head sets the expected number, the message model
+       loses packet 0. ``test=lanes`` (start-up skew with lane 0 20 cycles
+       behind, and the reorder case ``startup_skew``).
+
+Findings after the plan
+-----------------------
+
+The correlation of the flow's timing views with sign-off on pass-1 (run
+corr-1, ``runs/correlation.rst``) found two faults in the flow and repair
+margins that rested on them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Finding
+     - Fix
+     - Covered by
+   * - The flow's extraction never reached its timer, so the post-route view
+       read setup at +54.0 ps where sign-off read -12.06 ps.
+     - ``flow/parasitics.tcl`` writes the extraction to a SPEF and reads it
+       back. It stops on a signal cut layer without resistance and on a
+       loaded driver without extracted wires.
+     - corr-1 (a6838e9), where the fixed view with the SDC read again equals
+       sign-off's at every endpoint. In pass-2 (eb38b4a) the flow's report on
+       the routed database read sign-off's setup and hold to the picosecond.
+   * - The port budgets' reference register was picked on pin loads, which
+       moved every port path by 0.79 ps (func, SS) up to 12.9 ps (ECO
+       session).
+     - The report and ECO stages read the SDC again after their wires. The
+       clock-tree and global-route stages still read it only before their
+       wire estimates, and the hand-off's corner views read it before their
+       SPEF.
+     - Pass-2 after its ECO stage (ea74db1), where the flow's report and the
+       sign-off slack check both read +3.0 ps of setup and +3.1 ps of hold.
+   * - The 15 ps repair margins after the clock tree rested on both faults.
+       At the 99th percentile the global-route view reads setup 23.0 ps and
+       hold 5.9 ps better than sign-off.
+     - ``flow/setup.tcl`` sets 23 ps for setup and keeps 15 ps for hold, with
+       its reason.
+     - Not yet covered. Pass-2 ran with 15 ps, and no recorded run has used
+       the new margins.
