@@ -178,3 +178,14 @@ typical-only timing view are estimates.
      - n/a
      - ``pass2.rst``: second attempt routes clean; slack and electrical pass
        in every mode and corner
+   * - ir-try
+     - f99dcd5
+     - flow's own VSS analysis on pass-2's final database, buffers moved
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ``ir_try.rst``: macro clock buffers on the channel's ground strap take
+       the worst VSS node from 16.9 to 12.7 mV (estimate, relative only)
