@@ -8,19 +8,37 @@ each with its long west edge against the adapter fabric. This page tells you
 how to place and connect them and what the block assumes of the chip. The
 ports and registers are specified in the interface specification.
 
-The figures below come from pass-1 (commit 95d2d24), which is not signed off:
-setup misses by 12.1 ps at the slow corner, hold by 0.24 ps at the fast
-corner, and clock slew and nine slow-corner slews are over their limits (see
-the run record, First full pass to GDS and sign-off). Each table names the
-run that made its figures, so that they can be replaced from the next pass.
-"Sign-off" means the sign-off run of pass-1's final database, and "hand-off"
-means ``make handoff`` run on that same database.
+The figures below come from pass-2, whose final database after its ECO stage
+(commit ea74db1) is the one in the hand-off. It is not signed off. The whole
+sign-off of its routed database before the ECO stage (commit eb38b4a) failed
+the IR-drop check at 3.17% on ``VSS`` and left one setup endpoint and two
+slews to the ECO stage. After the ECO stage only the parasitics, slack and
+electrical checks were run again, and they found setup +3.0 ps at SS, hold
++3.1 ps at FF, and no slew or capacitance over its limit (see the run record,
+Second full pass). Each figure names the run that made
+it, so that it can be replaced from the next pass:
+
+================================ ==========================================
+Run                              Meaning
+================================ ==========================================
+pass-2, sign-off                 The whole sign-off of the routed database
+                                 before the ECO stage. The clock, power and
+                                 IR-drop figures come from it, because the
+                                 ECO stage (23 buffers in 14 nets, one cell
+                                 changed in threshold voltage) was not
+                                 followed by those checks.
+pass-2, sign-off after ECO       The parasitics, slack and electrical checks
+                                 on the final database.
+pass-2, hand-off                 ``make handoff`` on the final database.
+pass-2, bench                    The testbench runs of the whole sign-off.
+================================ ==========================================
 
 Hand-off views
 --------------
 
 ``make handoff`` writes every view from the final database into
-``build/handoff/`` and stops on the first view that fails its check.
+``build/handoff/`` (or the directory that ``HANDOFF`` names) and stops on the
+first view that fails its check. Pass-2's views are in ``build/handoff_p2/``.
 
 .. list-table::
    :header-rows: 1
@@ -42,12 +60,14 @@ Hand-off views
    * - ``dptun_rx.v``
      - Netlist with the scan chains, without supply pins and without taps,
        fillers and decaps, for simulation and timing.
-     - Written by the final stage. Sign-off proved the netlist of the same
-       database equivalent and simulated it.
+     - Written by the final stage. Pass-2's sign-off proved the netlist
+       before the ECO stage equivalent and simulated it. The netlist after
+       the ECO stage has been through neither.
    * - ``dptun_rx_pg.v``
      - Netlist with ``VDD`` and ``VSS`` as ports and on every cell, taps,
        fillers and decaps included, for LVS.
-     - Written by OpenROAD from the database. No LVS was run on it here.
+     - Written by OpenROAD from the database. The kit has no LVS deck, so
+       no LVS was run on it.
    * - ``dptun_rx_<corner>.lib``
      - Timing views at SS, TT and FF, func mode, clock trees built.
      - Read back; every port must be a pin.
@@ -98,8 +118,8 @@ the AHB, clock, reset and test wiring of the two meets between them.
 
 The west pins alternate between M4 (0.192 x 0.024 um) and M6
 (0.256 x 0.032 um) at a pitch of 0.404 to 0.508 um. The groups, north to
-south, as ``flow/handoff.tcl`` listed them from pass-1's final database
-(pin centres):
+south, as ``flow/handoff.tcl`` listed them from pass-2's final database
+(pass-2, hand-off, pin centres):
 
 =========== ===== ========== ================== =================
 Group       Pins  Order      North end (um)     South end (um)
@@ -127,31 +147,49 @@ Power grid and IR drop
 
 The supply pins are the block's M9 straps: nine ``VDD`` and nine ``VSS``
 straps, vertical, 1.6 um wide, from y = 2.151 to 276.489 um. ``VDD`` straps
-start at x = 6.96 um and ``VSS`` straps at x = 3.36 um, every 21.6 um (the
-pass-1 abstract). Under them the block has its own horizontal M8 straps,
+start at x = 6.96 um and ``VSS`` straps at x = 3.36 um, every 21.6 um
+(pass-2, hand-off). Under them the block has its own horizontal M8 straps,
 1.6 um wide at a 21.6 um pitch, ``VDD`` from y = 6.96 um and ``VSS`` from
-y = 3.36 um, 13 of each. The abstract does not show them. Any chip M8 or M9
-strap that crosses the block must therefore lie on a block strap of the same
-net, and under MX the M8 straps move to 278.640 - y.
+y = 3.36 um, 13 of each (pass-2, final database). The abstract does not show
+them. Any chip M8 or M9 strap that crosses the block must therefore lie on a
+block strap of the same net, and under MX the M8 straps move to
+278.640 - y.
 
 The IR-drop limit is 3% of the 0.7 V supply per rail, from the bump to the
-cell. Sign-off measures the block's own drop with ideal supplies at its M9
-pins, and the drop of the chip's grid up to those pins adds to it, so the chip
+cell. Sign-off measures the block's own static drop with ideal supplies at its
+M9 pins. The drop of the chip's grid up to those pins adds to it, so the chip
 gets what the block leaves:
 
-============== ================ ============== ==================================
-Rail           Block (sign-off) Limit          Left to the chip's grid at M9
-============== ================ ============== ==================================
-``VDD``        2.37% (16.6 mV)  3% (21 mV)     0.63% (4.4 mV), at least 695.6 mV
-``VSS``        2.58% (18.1 mV)  3% (21 mV)     0.42% (2.9 mV), at most 2.9 mV
-============== ================ ============== ==================================
+======= =================== ======== ============ ===============================
+Rail    Block               Share of Limit        Left to the chip's grid at M9
+        (pass-2, sign-off)  limit
+======= =================== ======== ============ ===============================
+``VDD`` 2.83% (19.8 mV)     94%      3% (21 mV)   0.17% (1.2 mV), at least
+                                                  698.8 mV
+``VSS`` 3.17% (22.2 mV)     106%     3% (21 mV)   None. The block alone is
+                                                  1.2 mV over the limit.
+======= =================== ======== ============ ===============================
 
-This must hold at every M9 pin of both instances while each draws its
-workload current, about 230 mA (160.6 mW at 0.7 V). The block's figures are
-estimates, because they rest on the macros' typical-only Liberty and count the
-specification's macro power, which makes them pessimistic. The worst points
-are at the reorder macros under the north edge (``VDD`` at
-``u_reorder_mem_l0_hi``, ``VSS`` at ``u_reorder_mem_l2_lo``).
+Pass-2's figures predate a change to the clock-tree stage, and a release run
+will judge that change with sign-off's own analysis. On both rails the worst
+node is at ``clkbuf_macro_u_reorder_mem_l1_hi_u_macro`` (x = 82.134 um,
+y = 274.59 um on ``VDD`` and 274.86 um on ``VSS``). It is one of the register
+files' own clock buffers in the top row of the lane-1 register-file channel,
+where pass-2's clock-tree stage placed it away from the channel's ground
+strap. The stage now centres each of these buffers on the nearest ground
+strap (see the run record, Macro clock buffers and the VSS drop). Away from
+that rail segment, pass-2's worst nodes were the register files' own supply
+pins, at 16.5 mV (2.36%) on ``VDD`` at ``u_reorder_mem_l0_hi`` and 18.0 mV
+(2.58%) on ``VSS`` at ``u_reorder_mem_l2_lo`` (pass-2, sign-off). All these
+points lie under the north edge, or under the south edge in an MX instance.
+
+On pass-2's figures the chip's grid has 1.2 mV left on ``VDD`` and nothing on
+``VSS``, so pass-2 cannot be integrated within the limit. Size your grid from
+the release run's figures. The margin must hold at every M9 pin of both
+instances while each draws its workload current, about 223 mA (156.2 mW at
+0.7 V). The block's figures are estimates, because they rest on the macros'
+typical-only Liberty and count the specification's macro power, which makes
+them pessimistic.
 
 Clocks
 ------
@@ -167,52 +205,105 @@ registers, not from the clock pin. Balance the fabric's clock to that arrival:
 
 .. list-table::
    :header-rows: 1
-   :widths: 34 11 11 11 33
+   :widths: 40 9 9 9 33
 
    * - Figure
      - SS
      - TT
      - FF
      - Run
-   * - ``clk_core`` mean arrival at the registers (ps)
-     - 423.9
-     - 318.2
-     - 259.4
-     - pass-1, sign-off
-   * - ``hclk`` mean arrival at the registers (ps)
-     - 216.2
-     - 157.4
-     - 124.8
-     - pass-1, sign-off
+   * - ``clk_core`` mean arrival at the registers, fabric driver (ps)
+     - 424.3
+     - 324.3
+     - 267.9
+     - pass-2, sign-off
+   * - ``hclk`` mean arrival at the registers, fabric driver (ps)
+     - 212.5
+     - 154.0
+     - 121.8
+     - pass-2, sign-off
+   * - ``clk_core`` mean arrival in the func constraints (ps)
+     - 424.4
+     -
+     -
+     - pass-2, hand-off
+   * - ``hclk`` mean arrival in the func constraints (ps)
+     - 212.5
+     -
+     -
+     - pass-2, hand-off
+   * - ``clk_core`` mean arrival, ideal edge at the pin (ps)
+     - 413.8
+     - 317.7
+     - 263.2
+     - pass-2, hand-off
+   * - ``hclk`` mean arrival, ideal edge at the pin (ps)
+     - 187.6
+     - 139.6
+     - 112.3
+     - pass-2, hand-off
    * - ``clk_core`` port register skew (ps, 40 allowed)
-     - 18.7
-     - 9.9
-     - 9.9
-     - pass-1, sign-off
-   * - ``clk_core`` mean arrival, ideal clock edge (ps)
-     - 390.0
-     - 299.2
-     - 247.2
-     - pass-1, hand-off
-   * - ``hclk`` mean arrival, ideal clock edge (ps)
-     - 190.7
-     - 142.7
-     - 115.2
-     - pass-1, hand-off
+     - 15.5
+     - 11.5
+     - 10.5
+     - pass-2, sign-off
+   * - ``hclk`` port register skew (ps, 125 allowed)
+     - 14.9
+     - 13.0
+     - 12.3
+     - pass-2, sign-off
 
-Sign-off drives each clock pin through a ``BUFx4_ASAP7_75t_R``, like every
-other input. The hand-off rows are the same arrivals with an ideal edge at the
-pin, as the timing views carry them, so the difference is the delay of that
-driver. Clock slew at the flops reached 75.9 ps at the typical corner in
-pass-1 (60 ps allowed), on the leaves that also clock a macro.
+Sign-off and the func constraints drive each clock pin through a
+``BUFx4_ASAP7_75t_R``, like every other input. The ideal-edge rows are the
+arrivals that the timing views carry, computed without that driver. At SS
+they read 10.6 ps below the func constraints on ``clk_core`` and 24.9 ps below
+on ``hclk``, whose pin capacitance is 8.2 fF against 3.2 fF on ``clk_core``
+(SS view). The difference is the driver's delay and the slower edge that it
+gives the tree. The func constraints were written after the ECO stage and
+agree with sign-off's arrivals, taken before it, within 0.2 ps at SS.
+
+Balance the fabric's clock to the arrival with the driver, because the port
+budgets count from it. If your clock driver differs from a
+``BUFx4_ASAP7_75t_R``, your STA computes the arrival from the timing view by
+adding your driver's delay into the pin to the ideal-edge figure, and that sum
+is the one to balance to. The views also carry the earliest and latest
+arrival at a clock pin of each tree (``min_clock_tree_path`` and
+``max_clock_tree_path``, rising edge, ideal edge at the pin):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 9 9 9 33
+
+   * - Figure
+     - SS
+     - TT
+     - FF
+     - Run
+   * - ``clk_core`` earliest and latest (ps)
+     - 359.1, 454.0
+     - 278.2, 345.6
+     - 232.2, 284.0
+     - pass-2, hand-off
+   * - ``hclk`` earliest and latest (ps)
+     - 171.2, 204.5
+     - 127.0, 154.0
+     - 102.4, 125.5
+     - pass-2, hand-off
+
+A clock-tree tool that takes the latest path as the block's insertion delay
+would balance ``clk_core`` about 40 ps late at SS. Give it the mean arrival
+instead.
+
+Clock slew at the flops is at most 29.6 ps at the typical corner (60 ps
+allowed, pass-2, sign-off).
 
 Port budgets, drivers and loads
 -------------------------------
 
-The block met its port budgets, counted from the mean arrival above, with a
-``BUFx4_ASAP7_75t_R`` driving every input (clocks included) and 3.5 fF on every
-output (the sign-off configuration and the SDC). Every port that switches has
-a ``BUFx2`` beside its pin.
+In pass-2 (sign-off after ECO) the block met its port budgets, counted from
+the mean arrival above, with a ``BUFx4_ASAP7_75t_R`` driving every input (clocks included) and 3.5 fF on every
+output (the sign-off configuration and the SDC). Every port meets a buffer or
+a hold delay cell beside its pin, never logic (pass-2, sign-off after ECO).
 
 ================ ================================ ============ =================
 Interface        Ports                            Clock        Budget
@@ -267,7 +358,8 @@ synchronous input to its clock, clock-to-output arcs with load tables, and
 the minimum and maximum clock tree path of both clocks. The views were
 written without the input driver, because ``write_timing_model`` would count
 the clock pin's driver into every arc. Your STA adds the real driver through
-the pins' capacitance and input slew. ``rst_core_n`` and ``mbist_start`` carry
+the pins' capacitance and input slew. Without a driver, the views' clock
+arrivals read below sign-off's (see Clocks). ``rst_core_n`` and ``mbist_start`` carry
 a setup arc alone, which stands for their one-period bound. The test pins, held
 by case analysis in the func mode, the unused AHB inputs (``hburst``,
 ``hprot``, ``htrans[0]``) and the constant ``hresp`` have no arcs. ``VDD`` and
@@ -276,16 +368,17 @@ and shift modes, time the block with ``dptun_rx.v``, a SPEF and the mode's
 SDC.
 
 The parasitics come from OpenROAD's extraction with the kit's one set of
-rules, so the three SPEFs are the same. The one written from pass-1's
-database is identical to the SPEF that its sign-off extracted, apart from the
-date line.
+rules, so the three SPEFs differ only in their date line. Each matches the
+SPEF that pass-2's sign-off after ECO extracted from the same database, apart
+from that line.
 
 The mode SDCs are the committed constraints of each mode as OpenSTA resolved
 and wrote them with the trees built. They hold the clocks with their
 uncertainty, the case analysis, the fabric driver and load, the derates (5% on
 cells and nets, 10% on the macros), the port budgets with a reference register
-clock pin for the mean arrival, and every exception with its objects listed. They name pins inside the block, so use them on the
-block's own netlist.
+clock pin for the mean arrival, and every exception with its objects
+listed. They name pins inside the block, so use them on the block's own
+netlist.
 
 No path between a port and a register passes through a macro, so the arcs of
 the timing views do not depend on the macros' timing. The macros' clock pins
@@ -305,8 +398,10 @@ deliver the inverse of what entered them. Chain 15 starts with the 991
 are all ``clk_core``. To shift at 100 MHz, hold ``test_mode`` and ``scan_en``
 at 1, ``mbist_en`` at 0 and both resets high, and run ``clk_core`` and
 ``hclk`` in phase from one 10 ns tester clock. The scan ports have 5 ns each
-from the mean arrival. The flop order is in ``dptun_rx_scan.txt`` (pass-1,
-checked against the final database).
+from the mean arrival, which the shift constraints take at 421.5 ps on
+``clk_core`` and 224.0 ps on ``hclk`` at SS (pass-2, hand-off). The flop order
+is in ``dptun_rx_scan.txt`` (pass-2, hand-off, checked against the final
+database).
 
 Memory BIST
 ~~~~~~~~~~~
@@ -314,8 +409,8 @@ Memory BIST
 Set ``mbist_en`` and raise ``mbist_start``, or write 1 to
 BIST_CTRL, then wait for ``mbist_done`` and read ``mbist_fail`` or
 BIST_RESULT. A pass is March C- over all 18 macros at once and took 2,571
-``clk_core`` cycles from ``mbist_start`` in pass-1's bench (test=bist), under
-the 4,000 allowed. Stop functional traffic first, because a pass overwrites
+``clk_core`` cycles from ``mbist_start`` (pass-2, bench, test=bist), under the
+4,000 allowed. Stop functional traffic first, because a pass overwrites
 every macro. ``dptun_rx_bist.txt`` gives the bit of each macro in BIST_RESULT
 with its instance and place.
 
@@ -328,21 +423,21 @@ an estimate, because the macros' share rests on their typical-only Liberty.
 ============================ ========== ==================
 Group                        mW         Run
 ============================ ========== ==================
-Macros                       122.1      pass-1, sign-off
-Clock network                18.6       pass-1, sign-off
-Sequential                   17.1       pass-1, sign-off
-Combinational                2.9        pass-1, sign-off
-Total (leakage 2.5)          160.6      pass-1, sign-off
+Macros                       122.1      pass-2, sign-off
+Clock network                14.0       pass-2, sign-off
+Sequential                   17.1       pass-2, sign-off
+Combinational                3.0        pass-2, sign-off
+Total (leakage 2.5)          156.2      pass-2, sign-off
 ============================ ========== ==================
 
 Each instance draws this from its own M9 pins. The activity comes from a run
-without cell delays, so glitch power is left out.
+without cell delays, so glitch power is left out. The figures are of the
+database before the ECO stage, whose 23 added buffers are not counted.
 
 Estimates
 ---------
 
 The macros have only a typical timing and power view. These figures rest on
 it and are estimates: the block's internal setup and hold slack on paths that
-start or end at a macro (the one hold miss of pass-1 is at a macro data pin),
-the power, and the IR drop. The port budgets, the clock arrivals and the arcs
-of the timing views do not pass through a macro.
+start or end at a macro, the power, and the IR drop. The port budgets, the
+clock arrivals and the arcs of the timing views do not pass through a macro.
