@@ -189,3 +189,16 @@ typical-only timing view are estimates.
      - n/a
      - ``ir_try.rst``: macro clock buffers on the channel's ground strap take
        the worst VSS node from 16.9 to 12.7 mV (estimate, relative only)
+   * - release
+     - 260a5a0
+     - ``make signoff`` from a clean checkout: every stage, ECO, GDS,
+       hand-off, whole sign-off twice (the second with ``--record``)
+     - +8.0 (sign-off, SS)
+     - 0
+     - +2.3 ps (FF)
+     - 0
+     - 0
+     - 16,860
+     - ``release.rst``: first sign-off FAIL on ``record`` alone (figures moved
+       from pass-2's); ``--record`` run SIGNOFF PASS; IR VDD 2.36%, VSS 2.58%
+       (estimate); own checks pass

@@ -17,29 +17,20 @@ table (`doc/design_review.rst`) and notes for chip integration
 
 ## Status
 
-The block is not signed off. The RTL is frozen (`rtl/` unchanged since
-commit 4d84e5c) and the outline is fixed at a core of 182.736 x 274.320 um
-in a die of 187.056 x 278.640 um, 53% utilized by the frozen RTL's cells
-and macros at height 1.5 x width.
+`make signoff` ran end to end from a clean checkout at commit 260a5a0
+(`runs/release.rst`, run release in `runs/runs.rst`): every stage from
+synthesis to GDS, the ECO stage and the hand-off were rebuilt, and every
+design check of sign-off passed, the IR-drop check among them. Its only
+failed item was `record`, since its figures had moved from those of pass-2 in
+`runs/signoff.csv`. A second whole sign-off run on the same database with
+`--record` renewed that file and gave SIGNOFF PASS; the own checks
+(floorplan, SLVT, scan, scan simulation, clock report, xcheck) pass on the
+final database. `signoff/pending` is empty. A `make signoff` that compares
+against the renewed record, and `signoff run --release`, have not been run
+yet, so release 1.0 is not made.
 
-The second pass (`runs/pass2.rst`) rebuilt every stage from synthesis to
-GDS at commit eb38b4a, and one whole `signoff run --record` judged its final
-database before the ECO stage (run pass-2 in `runs/runs.rst`), which ended in
-SIGNOFF FAIL with 25 checks passed. It closed
-what the first pass missed in routing, hold and clock slew, and left one
-setup endpoint at -20.8 ps, two slow-corner slews and the static VSS drop
-at 3.17% against 3%. The ECO stage (`flow/eco.tcl`, between fill and
-final), on the database's own extraction, which now equals sign-off's
-(`runs/correlation.rst`), then repaired the setup endpoint and the slews.
-Sign-off's slack and electrical checks on the database after the ECO stage
-pass in every mode and corner (setup +3.0 ps at SS, hold +3.1 ps at FF).
-The VSS drop is the one item left in `signoff/pending`. It needs the
-register files' clock buffers placed away from the core's top edge, and so
-a new clock-tree stage. The database after the ECO stage has not had a
-whole sign-off run.
-
-`make signoff` has not been run end to end from a clean checkout. The two
-passes ran the same stages one target at a time.
+The RTL is frozen (`rtl/` unchanged since commit 4d84e5c) and the outline is
+fixed at a core of 182.736 x 274.320 um in a die of 187.056 x 278.640 um.
 
 Figures name the commit and the run (`runs/runs.rst`). Figures that rest on
 the macros' typical-only timing view are estimates, and so are power and
@@ -47,36 +38,38 @@ IR drop.
 
 | Target | Specification | Measured | Commit, run | State |
 |---|---|---|---|---|
-| Lane throughput | 96 bits per cycle, never stalled | 96.00 | eb38b4a, pass-2 (`test=workload`) | met |
-| Egress peak | 128 bits per cycle | 128.00 | eb38b4a, pass-2 | met |
-| First 16 bytes out | at most 16 cycles | 10 | eb38b4a, pass-2 | met |
-| BIST pass | under 4,000 cycles | 2,571 | eb38b4a, pass-2 (`test=bist`) | met |
-| Bench, coverage | all runs pass; 90% lines and branches | 12 of 12 runs, also on both netlists; 100% lines, 99.7% branches | eb38b4a, pass-2 | met |
-| Mutants | 85% of 30, 70% of 20 | 90%, 95% | eb38b4a, pass-2 | met |
+| Lane throughput | 96 bits per cycle, never stalled | 96.00 | 260a5a0, release (`test=workload`) | met |
+| Egress peak | 128 bits per cycle | 128.00 | 260a5a0, release | met |
+| First 16 bytes out | at most 16 cycles | 10 | 260a5a0, release | met |
+| BIST pass | under 4,000 cycles | 2,571 | 260a5a0, release (`test=bist`) | met |
+| Bench, coverage | all runs pass; 90% lines and branches | 12 of 12 runs, also on both netlists; 100% lines, 99.7% branches | 260a5a0, release | met |
+| Mutants | 85% of 30, 70% of 20 | 90%, 95% | 260a5a0, release | met |
 | Reorder protocol models | no error or deadlock | 4 configurations pass | e869a4e, `make model` | met |
-| Size | about 80,000 cells after trial synthesis (ceiling 150,000) | 85,744 synthesized, 79,170 logic cells at REORDER_DEPTH 8 | eb38b4a, pass-2 | met |
-| Utilization | 53% | 53.04% at floorplan, 62.61% routed | eb38b4a, pass-2 | met at floorplan |
+| Size | about 80,000 cells after trial synthesis (ceiling 150,000) | 85,744 synthesized, 79,170 logic cells at REORDER_DEPTH 8 | 260a5a0, release | met |
+| Utilization | 53% | 53.04% at floorplan, 62.77% routed | 260a5a0, release | met at floorplan |
 | Outline | height 1.5 x width, fixed at RTL freeze | core 182.736 x 274.320 um, die 52,121.3 um2 | eb38b4a, pass-2 | fixed |
-| clk_core setup, SS with OCV | 1.25 GHz (0.8 ns) | WNS +3.0 ps in func and bist (estimate) | ea74db1, pass-2 after its ECO stage (sign-off slack check) | met |
-| Hold, every mode and corner | 0 ps or better | +3.1 ps at FF (estimate) | ea74db1, pass-2 after its ECO stage | met |
-| hclk setup | 400 MHz | met (estimate) | eb38b4a, pass-2 | met |
-| Clock slew at flops, TT | at most 60 ps | 29.6 ps | eb38b4a, pass-2 | met |
-| Port register skew | 5% of the period (ASAP7) | worst 45.6 ps, each clock within its limit (clocks check) | eb38b4a, pass-2 | met |
-| Slew, capacitance | Liberty and SDC limits | no violator | ea74db1, pass-2 after its ECO stage (sign-off electrical check) | met |
-| SLVT share | at most 28% | 3.68% of 108,800 cells | eb38b4a, pass-2 (`check_slvt`) | met |
-| Scan | 16 chains within 10%, shift simulated | 1,397 to 1,398 flops, 1 lockup; all 16 shift | 95d2d24, pass-1 (`check_scan`, `scan_sim`) | met |
-| Power, workload | | 156.2 mW, macros 122.1 mW (estimate) | eb38b4a, pass-2 | recorded |
-| Static IR drop | at most 3% per rail | VDD 2.83%, VSS 3.17% (estimate) | eb38b4a, pass-2 | open |
-| Routing | M1 to M7 signal, M8 and M9 power | no overflow; 0 markers | eb38b4a, pass-2 | met |
-| DRC, LVS | no class beyond a stock block's | DRC 0 judged markers, LVS 7 of 7 | eb38b4a, pass-2 | met |
-| Equivalence, crossings | proved, every crossing listed | equiv 6 of 6, 758 crossings listed | eb38b4a, pass-2 | met |
+| clk_core setup, SS with OCV | 1.25 GHz (0.8 ns) | WNS +8.0 ps in func and bist (estimate) | 260a5a0, release | met |
+| Hold, every mode and corner | 0 ps or better | +2.3 ps at FF (estimate) | 260a5a0, release | met |
+| hclk setup | 400 MHz | met (estimate) | 260a5a0, release | met |
+| Clock slew at flops, TT | at most 60 ps | 30.7 ps | 260a5a0, release | met |
+| Port register skew | 5% of the period (ASAP7) | worst 45.2 ps, each clock within its limit (clocks check) | 260a5a0, release | met |
+| Slew, capacitance | Liberty and SDC limits | no violator | 260a5a0, release (electrical check) | met |
+| SLVT share | at most 28% | 3.96% of 109,586 cells | 260a5a0, release (`check_slvt`) | met |
+| Scan | 16 chains within 10%, shift simulated | all 16 chains pass `check_scan`, all 16 shift | 260a5a0, release (`check_scan`, `scan_sim`) | met |
+| Power, workload | | 156.2 mW, macros 122.1 mW (estimate) | 260a5a0, release | recorded |
+| Static IR drop | at most 3% per rail | VDD 2.36%, VSS 2.58% (estimate) | 260a5a0, release | met |
+| Routing | M1 to M7 signal, M8 and M9 power | no overflow; 0 router violations | 260a5a0, release | met |
+| DRC, LVS | no class beyond a stock block's | DRC 0 judged markers, LVS 7 of 7 | 260a5a0, release | met |
+| Equivalence, crossings | proved, every crossing listed | equiv 6 of 6, 758 crossings listed | 260a5a0, release | met |
 
 ## Release 1.0
 
-Release 1.0 is not made. It needs one clean `make signoff` with nothing in
-`signoff/pending`, then `signoff run signoff/dptun_rx.toml --release`. The
-hand-off views (`make handoff`, see `doc/integration.rst`) have been
-written and checked on pass-1's database only.
+Release 1.0 is not made yet. The clean run at 260a5a0 passed every design
+check (`runs/release.rst`); what remains is a `make signoff` that compares
+against the renewed `runs/signoff.csv` and `signoff run
+signoff/dptun_rx.toml --release`. The hand-off views (`make handoff`, see
+`doc/integration.rst`) were written and read back by the clean run; the
+integration guide still quotes pass-2's figures.
 
 ## Building and testing
 
