@@ -85,3 +85,15 @@ The hand-off (``make handoff``, part of ``make signoff``) wrote every view
 to ``build/handoff`` and its read-back checks passed; the func view's SS
 mean arrivals were 427.7 ps on ``clk_core`` (bist) and 212.2 ps on
 ``hclk``.
+
+Compare run and release
+-----------------------
+
+At commit 9062020 (renewed ``runs/signoff.csv``), ``make -j1 signoff
+FLOW_THREADS=12 JOBS=12`` in the same clone reused every stage (inputs equal
+in content), rewrote the hand-off, ran the whole sign-off and the own checks:
+SIGNOFF PASS, 29 passed, exit 0. ``signoff run signoff/dptun_rx.toml -j 12
+--release --out build/signoff/release`` then gave SIGNOFF PASS, 29 passed.
+A ``make -j2`` start had printed "inputs changed" lines with failed stamp
+moves, a race between two targets checking the same stamps, without
+rebuilding any database; it was stopped, and the run above used ``-j1``.

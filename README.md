@@ -25,9 +25,9 @@ failed item was `record`, since its figures had moved from those of pass-2 in
 `runs/signoff.csv`. A second whole sign-off run on the same database with
 `--record` renewed that file and gave SIGNOFF PASS; the own checks
 (floorplan, SLVT, scan, scan simulation, clock report, xcheck) pass on the
-final database. `signoff/pending` is empty. A `make signoff` that compares
-against the renewed record, and `signoff run --release`, have not been run
-yet, so release 1.0 is not made.
+final database. `signoff/pending` is empty. `make signoff` at commit 9062020 then
+compared against the renewed record and passed, and `signoff run --release`
+passed (see Release 1.0).
 
 The RTL is frozen (`rtl/` unchanged since commit 4d84e5c) and the outline is
 fixed at a core of 182.736 x 274.320 um in a die of 187.056 x 278.640 um.
@@ -64,12 +64,13 @@ IR drop.
 
 ## Release 1.0
 
-Release 1.0 is not made yet. The clean run at 260a5a0 passed every design
-check (`runs/release.rst`); what remains is a `make signoff` that compares
-against the renewed `runs/signoff.csv` and `signoff run
-signoff/dptun_rx.toml --release`. The hand-off views (`make handoff`, see
-`doc/integration.rst`) were written and read back by the clean run; the
-integration guide still quotes pass-2's figures.
+Release 1.0 is commit 9062020. At that commit `make signoff` (stages reused,
+their inputs equal in content to the clean run's at 260a5a0) ran the whole
+sign-off against the renewed `runs/signoff.csv` and the own checks: SIGNOFF
+PASS, 29 checks passed, make exit 0. `signoff run signoff/dptun_rx.toml
+--release` on the same database then gave SIGNOFF PASS, 29 passed
+(`runs/release.rst`). The integration guide still quotes pass-2's figures;
+its swap to the release run's figures is open.
 
 ## Building and testing
 
