@@ -44,15 +44,13 @@ check-floorplan: $(CI_DB)
 check-slvt: $(CI_DB)
 	CHECK_DB=$(CI_DB) openroad -no_init -exit scripts/check_slvt.tcl
 
-# every stage from a clean checkout, then the sign-off and the own checks
+# every stage from a clean checkout, then the sign-off and the own checks;
+# the own checks run even when the sign-off fails, and make fails at the end
 signoff: final handoff
-	signoff run $(CONFIG) -j $(JOBS) --out build/signoff/dptun_rx
-	CHECK_DB=$(FLOW_BUILD)/6_final.odb openroad -no_init -exit scripts/check_floorplan.tcl
-	CHECK_DB=$(FLOW_BUILD)/6_final.odb openroad -no_init -exit scripts/check_slvt.tcl
-	CHECK_DB=$(FLOW_BUILD)/6_final.odb CHECK_SCAN_CHAINS=$(FLOW_BUILD)/scan_chains.txt openroad -no_init -exit scripts/check_scan.tcl
-	SCAN_DB=$(FLOW_BUILD)/6_final.odb SCAN_CHAINS=$(FLOW_BUILD)/scan_chains.txt bash scripts/scan_sim.sh
-	for corner in slow fast; do CHECK_DB=$(FLOW_BUILD)/6_final.odb CHECK_CORNER=$$corner openroad -no_init -exit scripts/clock_report.tcl || exit 1; done
-	bash scripts/xcheck.sh
+	status=0; \
+	signoff run $(CONFIG) -j $(JOBS) --out build/signoff/dptun_rx || status=1; \
+	bash scripts/own_checks.sh $(FLOW_BUILD) || status=1; \
+	exit $$status
 
 # layout picture for the README
 layout-png: $(FLOW_BUILD)/6_final.odb

@@ -22,7 +22,7 @@ foreach inst [$block getInsts] {
             set flop [$sink getInst]
             if {![regexp {^(SDF|DFF)} [[$flop getMaster] getName]]} continue
             if {[string first "$wrapper." [$flop getName]] == 0 || [string first "$wrapper/" [$flop getName]] == 0} {
-                lappend collar $flop
+                lappend collar [$flop getName]
                 incr found
             }
         }
@@ -100,12 +100,25 @@ dict for {name entry} $macros {
     lassign $entry inst pins collar
     set count {}
     foreach flop $collar {
-        dict incr count [[[$flop findITerm CLK] getNet] getName]
+        dict incr count [[[[$block findInst $flop] findITerm CLK] getNet] getName]
     }
+
+    # Take the leaf with the most collar flops, and of equal leaves the one
+    # whose buffer stands nearest the clock pins. The collar and the leaves
+    # are walked by name: sorted as objects, they came in address order, and
+    # two runs from one database picked different leaves.
+    set pin_box [[lindex $pins 0] getBBox]
+    set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+    set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
     set best ""
-    dict for {leaf flops} $count {
-        if {$best eq "" || $flops > [dict get $count $best]} {
+    foreach leaf [lsort [dict keys $count]] {
+        lassign [[[[$block findNet $leaf] getFirstOutput] getInst] getLocation] x y
+        set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+        set flops [dict get $count $leaf]
+        if {$best eq "" || $flops > $best_flops || ($flops == $best_flops && $distance < $best_distance)} {
             set best $leaf
+            set best_flops $flops
+            set best_distance $distance
         }
     }
     set leaf_driver [[$block findNet $best] getFirstOutput]

@@ -26,13 +26,14 @@ foreach inst [$block getInsts] {
 remove_fillers
 global_route -start_incremental
 
-# Slew and load first, then setup at the slow corner and hold at both. On
-# wires that sign-off reads alike, small margins (ps) cover only what the new
-# routes change.
+# Slew and load first, then setup at the slow corner and hold at both. The
+# wires are sign-off's, so each margin (ps) is the block's own sign-off margin
+# (10 setup, 5 hold) and what the new routes of the round can change (5 and 2,
+# runs/margins.rst).
 repair_electrical
-set eco_setup_margin 5
+set eco_setup_margin 15
 repair_setup $eco_setup_margin
-set hold_margin 2
+set hold_margin 7
 repair_hold
 
 # Only new and resized cells may move: the rest are locked while they are legalized.

@@ -30,14 +30,18 @@ route: $(FLOW_BUILD)/5_2_route.odb route_report
 final: $(FLOW_BUILD)/6_final.odb $(FLOW_BUILD)/6_final.gds final_report
 gds: $(FLOW_BUILD)/6_final.gds
 
+# Stages run one after the other: each is multi-threaded already, and the
+# stamps and logs of two stages must not be written at once.
+.NOTPARALLEL:
+
 # A stage reruns only when the content of one of its inputs changes: each
 # stamp holds a hash of the inputs (and of the settings named in the third
 # argument) and is rewritten only when that hash moves.
 define stamp
 $(FLOW_BUILD)/stamps/$(1).md5: $(2) FORCE
 	@mkdir -p $$(@D)
-	@{ echo "$(2) $(3)"; cat $(2); } | md5sum > $$@.new
-	@if cmp -s $$@.new $$@; then rm -f $$@.new; else mv $$@.new $$@; echo "flow: inputs of $(1) changed"; fi
+	@hash=$$$$(mktemp $$@.XXXXXX) && { echo "$(2) $(3)"; cat $(2); } | md5sum > $$$$hash && \
+	if cmp -s $$$$hash $$@; then rm -f $$$$hash; else mv $$$$hash $$@; echo "flow: inputs of $(1) changed"; fi
 endef
 
 # stage name, inputs, database written, environment of the run

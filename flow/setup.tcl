@@ -106,12 +106,14 @@ set place_density 0.60
 # stage's view with sign-off's (runs/correlation.rst, Stage views and
 # margins): the global-route view reads setup up to 23.0 ps better than
 # sign-off at the 99th percentile of register paths, and hold up to 5.9 ps.
-# Hold keeps 15 ps: a top level's flat timing can read hold inside a block
-# a few ps worse than the block alone, and pass-2 met hold at FF by 2.9 ps
-# with 15. Placement repair works on estimated wires and ideal clocks and keeps
-# none.
+# On top of that gap the block keeps its own margin of 10 ps in setup and
+# 5 ps in hold at sign-off (runs/margins.rst), so setup repairs to 33 ps. Hold
+# keeps 15 ps, which covers the 5.9 ps gap, the 5 ps margin, and the few ps by
+# which a top level's flat timing can read hold inside a block worse than the
+# block alone. Placement repair works on estimated wires and ideal clocks and
+# keeps none.
 set setup_margin_place 0
-set setup_margin 23
+set setup_margin 33
 set hold_margin 15
 # Pass-1 left 9 pins at 0.3325 ns of the 0.32 ns slew limit, so repair_design
 # keeps slew and load this many percent inside their limits.
