@@ -440,7 +440,9 @@ the following for every packet:
 - the event counters.
 
 A white-box check fails the run if a jump or startup ever passes a head that
-is already visible. ``make unit`` runs it. It has 25 tests:
+is already visible. Another check fails it if a lane's ``wr_ptr`` moves past a
+word that has not been written since the merge freed it. ``make unit`` runs
+the testbench. It has 25 tests:
 
 - round robin;
 - the latency figures for a 64-byte and a 4-byte packet;

@@ -491,6 +491,38 @@ module reorder_tb;
     end
   end
 
+  // wr_ptr passes only words written since the merge freed them
+  reg [127:0] written [0:2];
+  reg [7:0]   wr_seen [0:2];
+  reg [7:0]   rd_seen [0:2];
+
+  always @(posedge clk) begin
+    for (int l = 0; l < 3; l = l + 1) begin
+      if (rst) begin
+        written[l] = 128'd0;
+        wr_seen[l] = 8'd0;
+        rd_seen[l] = 8'd0;
+      end else begin
+        // free, then mark the write that reaches the array at this edge
+        while (rd_seen[l] != rd_ptr[8*l +: 8]) begin
+          written[l][rd_seen[l][6:0]] = 1'b0;
+          rd_seen[l] = rd_seen[l] + 8'd1;
+        end
+        if (mem_we[l])
+          written[l][mem_waddr[7*l +: 7]] = 1'b1;
+
+        // check each word that wr_ptr has moved past
+        while (wr_seen[l] != wr_ptr[8*l +: 8]) begin
+          if (!written[l][wr_seen[l][6:0]]) begin
+            $display("  lane %0d wr_ptr %0d passes unwritten word %0d", l, wr_ptr[8*l +: 8], wr_seen[l][6:0]);
+            fail("wr_ptr ahead of the written words");
+          end
+          wr_seen[l] = wr_seen[l] + 8'd1;
+        end
+      end
+    end
+  end
+
   // test control
   task begin_test(input [8*64-1:0] name);
     begin
