@@ -442,7 +442,7 @@ the following for every packet:
 A white-box check fails the run if a jump or startup ever passes a head that
 is already visible. Another check fails it if a lane's ``wr_ptr`` moves past a
 word that has not been written since the merge freed it. ``make unit`` runs
-the testbench. It has 25 tests:
+the testbench. It has 26 tests:
 
 - round robin;
 - the latency figures for a 64-byte and a 4-byte packet;
@@ -455,6 +455,7 @@ the testbench. It has 25 tests:
 - a lost packet;
 - each model counterexample;
 - truncation by eop, sop, gap and eop on header word 1;
+- truncation inside the last word of a packet's space, with the egress held;
 - overlength;
 - every header check;
 - the gate;
@@ -475,6 +476,7 @@ Each of the following RTL changes makes the testbench fail:
 - starting on the first head;
 - discarding before the words are written;
 - reporting ``wr_ptr`` without the pad regions;
+- finding a pad region without the word written in the closing cycle;
 - not zeroing the truncated word;
 - a wrong CRC polynomial;
 - dropping the two-region limit;

@@ -624,6 +624,7 @@ module reorder_tb;
   integer lat;
   integer t0;
   integer t1;
+  integer want_trunc [0:2];
 
   initial begin
     // round robin, mixed lengths, with the latency figure
@@ -866,6 +867,41 @@ module reorder_tb;
     check_lane(0, 0, 0, 0, 2, 0);
     check_lane(1, 0, 0, 0, 3, 0);
     check_lane(2, 0, 0, 0, 1, 1);
+    end_test(0, 0);
+
+    // packets cut inside the last word of their space leave no pad region, and
+    // the packets behind them on the same lane keep their data while the egress
+    // holds them back
+    begin_test("truncation in the last word of the space");
+    ready_mode = 3;
+    ready_at = 300;
+    for (k = 0; k < 3; k = k + 1)
+      want_trunc[k] = 0;
+    for (k = 0; k < 24; k = k + 1) begin
+      id = newpkt(k, 2'd0, 2'd0, (k % 4 == 2) ? 8'd40 : 8'd64);
+      if (k % 4 == 0)
+        send(k % 3, id, 14, 0, F_NONE);
+      else if (k % 4 == 1)
+        send(k % 3, id, 13, 1, F_NONE);
+      else if (k % 4 == 2)
+        send(k % 3, id, 9, 0, F_NONE);
+      else
+        send(k % 3, id, -1, 0, F_NONE);
+      if (k % 8 == 5)
+        idle(k % 3, 30);
+      if (k % 4 != 3)
+        want_trunc[k % 3] = want_trunc[k % 3] + 1;
+      expect_pkt(id);
+    end
+    for (k = 24; k < 27; k = k + 1) begin
+      id = newpkt(k, 2'd0, 2'd0, 8'd64);
+      send(k % 3, id, -1, 0, F_NONE);
+      expect_pkt(id);
+    end
+    run_streams(100);
+    check_lane(0, 0, 0, 0, want_trunc[0], 0);
+    check_lane(1, 0, 0, 0, want_trunc[1], 0);
+    check_lane(2, 0, 0, 0, want_trunc[2], 0);
     end_test(0, 0);
 
     // truncations faster than the pad words can be written: a packet that
