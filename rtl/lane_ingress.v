@@ -104,9 +104,16 @@ module lane_ingress #(
   reg         pad_b_v;
   reg  [7:0]  pad_b_ptr;
   reg  [7:0]  pad_b_end;
+  reg         pad_new_v;
+  reg  [7:0]  pad_new_start;
+  reg  [7:0]  pad_new_end;
 
   wire sop     = in_v & in_s;
   wire gap_hit = ~in_v & (st != ST_IDLE) & (gap_cnt == cfg_gap_limit);
+
+  // A region in the new register counts as pending. Slot b only fills behind
+  // slot a, so two are pending when a is held together with b or the new one.
+  wire pad_two = pad_a_v & (pad_b_v | pad_new_v);
 
   // header word 0
   wire [7:0] len0   = in_d[23:16];
@@ -123,7 +130,7 @@ module lane_ingress #(
   wire [1:0] strm1  = in_d[21:20];
   wire       w1     = (st == ST_HDR1) & in_v & ~in_s;
   wire       good   = hdr_ok_q & (in_d[19:0] == 20'd0) & cfg_stream_en[strm1] & lenok_q[type1];
-  wire       room   = desc_ok_q & ({3'd0, need_q} <= free_q) & ~(pad_a_v & pad_b_v);
+  wire       room   = desc_ok_q & ({3'd0, need_q} <= free_q) & ~pad_two;
   wire       accept = w1 & good & room;
   wire       drop   = w1 & good & ~room;
   wire       acc_eop = accept & in_e;
@@ -155,14 +162,21 @@ module lane_ingress #(
   wire [127:0] word_data = {slot3, slot2, slot1, slot0};
 
   // pad region of a truncated packet, written when the port is free
-  wire [7:0] data_next  = data_ptr + {7'd0, wr_now};
+  wire [7:0] data_inc   = data_ptr + 8'd1;
+  wire [7:0] data_next  = wr_now ? data_inc : data_ptr;
   wire [7:0] alloc_next = alloc_ptr + {3'd0, need_q};
-  wire       reg_new    = acc_eop | (trunc & (data_next != alloc_ptr));
   wire [7:0] reg_start  = acc_eop ? alloc_ptr : data_next;
   wire [7:0] reg_end    = acc_eop ? alloc_next : alloc_ptr;
   wire       pad_wr     = ~wr_now & pad_a_v;
   wire [7:0] pad_a_inc  = pad_a_ptr + 8'd1;
   wire       pad_a_done = pad_wr & (pad_a_inc == pad_a_end);
+
+  // Compare the allocation end with both outcomes of this cycle's write and let
+  // wr_now pick one. The end-of-packet decode is late, and this keeps it off the
+  // increment and the compare.
+  wire rest_hold  = (data_ptr != alloc_ptr);
+  wire rest_write = (data_inc != alloc_ptr);
+  wire reg_new    = acc_eop | (trunc & (wr_now ? rest_write : rest_hold));
 
   reg        a_v_n;
   reg  [7:0] a_ptr_n;
@@ -172,6 +186,11 @@ module lane_ingress #(
   reg  [7:0] b_end_n;
   reg  [7:0] data_ptr_n;
 
+  // Slot a new region from the new register, one cycle after it is found, so
+  // that the end-of-packet decode and the pointer compare end in a flop. A slot
+  // is always free for it. A packet is accepted only while at most one region
+  // is pending, the new register included, and leaves at most one region
+  // itself, so the slots and the register never hold more than two.
   always_comb begin
     a_v_n   = pad_a_v;
     a_ptr_n = pad_wr ? pad_a_inc : pad_a_ptr;
@@ -185,15 +204,15 @@ module lane_ingress #(
       a_end_n = pad_b_end;
       b_v_n   = 1'b0;
     end
-    if (reg_new) begin
+    if (pad_new_v) begin
       if (a_v_n) begin
         b_v_n   = 1'b1;
-        b_ptr_n = reg_start;
-        b_end_n = reg_end;
+        b_ptr_n = pad_new_start;
+        b_end_n = pad_new_end;
       end else begin
         a_v_n   = 1'b1;
-        a_ptr_n = reg_start;
-        a_end_n = reg_end;
+        a_ptr_n = pad_new_start;
+        a_end_n = pad_new_end;
       end
     end
     if (trunc)
@@ -287,6 +306,7 @@ module lane_ingress #(
       desc_ok_q <= 1'b1;
       pad_a_v   <= 1'b0;
       pad_b_v   <= 1'b0;
+      pad_new_v <= 1'b0;
     end else begin
       data_ptr  <= data_ptr_n;
       if (accept)
@@ -299,6 +319,7 @@ module lane_ingress #(
       desc_ok_q <= (desc_used < DESC_MAX);
       pad_a_v   <= a_v_n;
       pad_b_v   <= b_v_n;
+      pad_new_v <= reg_new;
     end
   end
 
@@ -307,6 +328,12 @@ module lane_ingress #(
     pad_a_end <= a_end_n;
     pad_b_ptr <= b_ptr_n;
     pad_b_end <= b_end_n;
+
+    // hold a new region for one cycle
+    if (trunc | acc_eop) begin
+      pad_new_start <= reg_start;
+      pad_new_end   <= reg_end;
+    end
   end
 
   // memory write port: data words first, pad words in free cycles
@@ -321,7 +348,10 @@ module lane_ingress #(
       wr_ptr_q <= 8'd0;
     end else begin
       mem_we_q <= wr_now | pad_wr;
-      wr_ptr_q <= a_v_n ? a_ptr_n : data_ptr_n;
+      // Take data_next when both slots stay empty. It is the start of a region
+      // entering the new register, and the next data pointer in every other
+      // case, so the region compare stays off this path.
+      wr_ptr_q <= a_v_n ? a_ptr_n : data_next;
     end
   end
 

@@ -111,10 +111,15 @@ Words that follow the length are dropped and counted once per packet
 (``ev_overlen``).
 
 Pad words are written in cycles in which no data word is written, and the next
-packet's data words go straight to their own addresses. ``wr_ptr`` therefore
-reports the written prefix: the first pending pad address, or the data pointer
-when no pad is pending. Two pad regions are kept. With two pending, a new
-packet is dropped, because its own truncation would need a third region.
+packet's data words go straight to their own addresses. A new pad region first
+spends one cycle in a register of its own and then takes one of two slots, from
+which its words are written. This takes the compare that finds a new region out
+of the paths into the slots and ``wr_ptr``, and it delays the first pad word by
+one cycle. ``wr_ptr`` reports the written prefix. It gives the first pending
+pad address, or the data pointer when no pad is pending, and a region that is
+still in the register counts as pending. With two regions pending, again
+counting the register, a new packet is dropped, because its own truncation
+would need a third region.
 This only happens when a lane closes packets early faster than the pad words
 can be written, for example a run of 252-byte packets each cut after one
 word. The interface specification, section Lane reception, does not list this
@@ -477,7 +482,9 @@ Each of the following RTL changes makes the testbench fail:
 - discarding before the words are written;
 - reporting ``wr_ptr`` without the pad regions;
 - finding a pad region without the word written in the closing cycle;
+- reporting ``wr_ptr`` without a region that waits in the new register;
 - not zeroing the truncated word;
 - a wrong CRC polynomial;
 - dropping the two-region limit;
+- not counting a region in the new register as pending;
 - disabling the E+1 compare, which adds a cycle at every switch.
