@@ -111,10 +111,15 @@ Words that follow the length are dropped and counted once per packet
 (``ev_overlen``).
 
 Pad words are written in cycles in which no data word is written, and the next
-packet's data words go straight to their own addresses. ``wr_ptr`` therefore
-reports the written prefix: the first pending pad address, or the data pointer
-when no pad is pending. Two pad regions are kept. With two pending, a new
-packet is dropped, because its own truncation would need a third region.
+packet's data words go straight to their own addresses. A new pad region first
+spends one cycle in a register of its own and then takes one of two slots, from
+which its words are written. This takes the compare that finds a new region out
+of the paths into the slots and ``wr_ptr``, and it delays the first pad word by
+one cycle. ``wr_ptr`` reports the written prefix. It gives the first pending
+pad address, or the data pointer when no pad is pending, and a region that is
+still in the register counts as pending. With two regions pending, again
+counting the register, a new packet is dropped, because its own truncation
+would need a third region.
 This only happens when a lane closes packets early faster than the pad words
 can be written, for example a run of 252-byte packets each cut after one
 word. The interface specification, section Lane reception, does not list this
@@ -440,7 +445,9 @@ the following for every packet:
 - the event counters.
 
 A white-box check fails the run if a jump or startup ever passes a head that
-is already visible. ``make unit`` runs it. It has 25 tests:
+is already visible. Another check fails it if a lane's ``wr_ptr`` moves past a
+word that has not been written since the merge freed it. ``make unit`` runs
+the testbench. It has 26 tests:
 
 - round robin;
 - the latency figures for a 64-byte and a 4-byte packet;
@@ -453,6 +460,7 @@ is already visible. ``make unit`` runs it. It has 25 tests:
 - a lost packet;
 - each model counterexample;
 - truncation by eop, sop, gap and eop on header word 1;
+- truncation inside the last word of a packet's space, with the egress held;
 - overlength;
 - every header check;
 - the gate;
@@ -473,7 +481,10 @@ Each of the following RTL changes makes the testbench fail:
 - starting on the first head;
 - discarding before the words are written;
 - reporting ``wr_ptr`` without the pad regions;
+- finding a pad region without the word written in the closing cycle;
+- reporting ``wr_ptr`` without a region that waits in the new register;
 - not zeroing the truncated word;
 - a wrong CRC polynomial;
 - dropping the two-region limit;
+- not counting a region in the new register as pending;
 - disabling the E+1 compare, which adds a cycle at every switch.
