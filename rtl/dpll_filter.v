@@ -24,23 +24,25 @@ module dpll_filter (
   // one-hot sequencer states
   localparam int IDLE     = 0;
   localparam int LOAD     = 1;
-  localparam int DELTA    = 2;
-  localparam int PHASE    = 3;
-  localparam int ERROR    = 4;
-  localparam int BLEND    = 5;
-  localparam int ESTIMATE = 6;
-  localparam int STEP     = 7;
-  localparam int PROP     = 8;
-  localparam int INTEG    = 9;
-  localparam int SUM      = 10;
-  localparam int MAGN     = 11;
-  localparam int STORE    = 12;
-  localparam int DIVIDE   = 13;
-  localparam int ADD      = 14;
-  localparam int UPDATE   = 15;
+  localparam int DIFFER   = 2;
+  localparam int DELTA    = 3;
+  localparam int PHASE    = 4;
+  localparam int ERROR    = 5;
+  localparam int BLEND    = 6;
+  localparam int ESTIMATE = 7;
+  localparam int STEP     = 8;
+  localparam int PROP     = 9;
+  localparam int INTEG    = 10;
+  localparam int SUM      = 11;
+  localparam int MAGN     = 12;
+  localparam int STORE    = 13;
+  localparam int DIVIDE   = 14;
+  localparam int ADD      = 15;
+  localparam int CLAMP    = 16;
+  localparam int UPDATE   = 17;
 
-  logic [15:0] st;
-  logic [15:0] st_next;
+  logic [17:0] st;
+  logic [17:0] st_next;
   logic [1:0]  sel;
   logic [3:0]  hot;
   logic [3:0]  pend_valid;
@@ -52,10 +54,25 @@ module dpll_filter (
   logic [3:0]  upd_q;
   logic [5:0]  steps;
 
+  logic        p_from_a;
+  logic        p_from_level;
+  logic        p_from_b;
+  logic        q_from_theta;
+  logic        q_from_a;
+  logic        q_from_b;
+  logic        sub_always;
+  logic        sub_if_negative;
+  logic        shift_blend;
+  logic        shift_prop;
+
   logic [3:0]  stage_hit;
   logic [15:0] stage_m;
   logic [31:0] stage_n;
   logic [23:0] stage_c;
+
+  logic [15:0] ref_m_q;
+  logic [31:0] ref_n_q;
+  logic [23:0] ref_c_q;
 
   logic [31:0] delta_n;
   logic [9:0]  level_dev;
@@ -68,6 +85,7 @@ module dpll_filter (
   logic [31:0] rem;
   logic [39:0] quo;
   logic        ovf;
+  logic        add_carry;
 
   logic [63:0]  pend_m_all;
   logic [127:0] pend_n_all;
@@ -195,18 +213,18 @@ module dpll_filter (
   // shared adder, operands in frames with 16 fraction bits
   wire [35:0] level_q16 = {{10{level_dev[9]}}, level_dev, 16'd0};
 
-  wire [35:0] alu_p = ({36{st[DELTA] | st[PHASE] | st[ESTIMATE] | st[SUM]}} & acc_a)
-                    | ({36{st[ERROR]}} & level_q16)
-                    | ({36{st[STEP]}} & acc_b);
-  wire [35:0] alu_q = ({36{st[PHASE] | st[STEP]}} & theta_sel)
-                    | ({36{st[ERROR] | st[MAGN]}} & acc_a)
-                    | ({36{st[DELTA] | st[ESTIMATE] | st[SUM]}} & acc_b);
-  wire        alu_sub = st[DELTA] | st[ERROR] | st[STEP] | (st[MAGN] & acc_a[35]);
+  wire [35:0] alu_p = ({36{p_from_a}} & acc_a)
+                    | ({36{p_from_level}} & level_q16)
+                    | ({36{p_from_b}} & acc_b);
+  wire [35:0] alu_q = ({36{q_from_theta}} & theta_sel)
+                    | ({36{q_from_a}} & acc_a)
+                    | ({36{q_from_b}} & acc_b);
+  wire        alu_sub = sub_always | (sub_if_negative & acc_a[35]);
   wire [35:0] alu_sum = alu_p + (alu_q ^ {36{alu_sub}}) + {35'd0, alu_sub};
 
   // shared arithmetic shifter
-  wire [35:0] shift_in  = st[PROP] ? acc_a : acc_b;
-  wire [4:0]  shift_amt = st[BLEND] ? cfg_kl_shift : st[PROP] ? cfg_kp_shift : cfg_ki_shift;
+  wire [35:0] shift_in  = shift_prop ? acc_a : acc_b;
+  wire [4:0]  shift_amt = shift_blend ? cfg_kl_shift : shift_prop ? cfg_kp_shift : cfg_ki_shift;
   wire [35:0] shift_out = $signed(shift_in) >>> shift_amt;
 
   // clamp the new phase estimate to its register
@@ -222,22 +240,25 @@ module dpll_filter (
   /* verilator lint_on UNUSEDSIGNAL */
   wire        no_divide = skip | (delta_n == 32'd0);
 
-  // new frequency word, saturated to 40 bits and to zero
-  // The old word waits in the idle accumulators while the divider runs.
-  wire [39:0] freq_old = {acc_b[3:0], acc_a};
-  wire [41:0] word_sum = neg ? {2'd0, freq_old} - {2'd0, quo} : {2'd0, freq_old} + {2'd0, quo};
-  wire [39:0] word_sat = word_sum[41] ? 40'd0 : word_sum[40] ? {40{1'b1}} : word_sum[39:0];
-  wire [39:0] word     = fll ? quo : word_sat;
+  // new frequency word in two halves, saturated to 40 bits and to zero
+  // The old word waits in the idle accumulators while the divider runs. ADD
+  // puts the lower half of the sum in quo[19:0] and keeps its carry, and CLAMP
+  // adds the upper half. A subtraction adds the inverted quotient plus one.
+  wire [39:0] freq_old  = {acc_b[3:0], acc_a};
+  wire [20:0] word_low  = {1'b0, freq_old[19:0]} + {1'b0, quo[19:0] ^ {20{neg}}} + {20'd0, neg};
+  wire [21:0] word_high = {2'd0, freq_old[39:20]} + ({2'd0, quo[39:20]} ^ {22{neg}}) + {21'd0, add_carry};
+  wire [39:0] word_sat  = word_high[21] ? 40'd0 : word_high[20] ? {40{1'b1}} : {word_high[19:0], quo[19:0]};
 
   assign upd_word = quo;
   assign upd      = upd_q;
 
   // next state
   always_comb begin
-    st_next = 16'd0;
+    st_next = 18'd0;
     case (1'b1)
       st[IDLE]:     st_next[pick_any ? LOAD : IDLE] = 1'b1;
-      st[LOAD]:     st_next[DELTA] = 1'b1;
+      st[LOAD]:     st_next[DIFFER] = 1'b1;
+      st[DIFFER]:   st_next[DELTA] = 1'b1;
       st[DELTA]:    st_next[(no_divide | fll) ? STORE : PHASE] = 1'b1;
       st[PHASE]:    st_next[ERROR] = 1'b1;
       st[ERROR]:    st_next[BLEND] = 1'b1;
@@ -250,7 +271,8 @@ module dpll_filter (
       st[MAGN]:     st_next[STORE] = 1'b1;
       st[STORE]:    st_next[skip ? IDLE : DIVIDE] = 1'b1;
       st[DIVIDE]:   st_next[(steps == 6'd1) ? ADD : DIVIDE] = 1'b1;
-      st[ADD]:      st_next[UPDATE] = 1'b1;
+      st[ADD]:      st_next[CLAMP] = 1'b1;
+      st[CLAMP]:    st_next[UPDATE] = 1'b1;
       default:      st_next[IDLE] = 1'b1;
     endcase
   end
@@ -258,7 +280,7 @@ module dpll_filter (
   // sequencer
   always_ff @(posedge clk) begin
     if (rst) begin
-      st <= 16'd1;
+      st <= 18'd1;
       sel <= 2'd0;
       hot <= 4'd1;
       pend_valid <= 4'd0;
@@ -269,8 +291,33 @@ module dpll_filter (
       theta_we <= 4'd0;
       upd_q <= 4'd0;
       steps <= 6'd0;
+      p_from_a <= 1'b0;
+      p_from_level <= 1'b0;
+      p_from_b <= 1'b0;
+      q_from_theta <= 1'b0;
+      q_from_a <= 1'b0;
+      q_from_b <= 1'b0;
+      sub_always <= 1'b0;
+      sub_if_negative <= 1'b0;
+      shift_blend <= 1'b0;
+      shift_prop <= 1'b0;
     end else begin
       st <= st_next;
+
+      // decode the operand selects of the next state
+      // The adder and shifter then see one flop per select instead of an OR
+      // of state flops.
+      p_from_a <= st_next[DELTA] | st_next[PHASE] | st_next[ESTIMATE] | st_next[SUM];
+      p_from_level <= st_next[ERROR];
+      p_from_b <= st_next[STEP];
+      q_from_theta <= st_next[PHASE] | st_next[STEP];
+      q_from_a <= st_next[ERROR] | st_next[MAGN];
+      q_from_b <= st_next[DELTA] | st_next[ESTIMATE] | st_next[SUM];
+      sub_always <= st_next[DELTA] | st_next[ERROR] | st_next[STEP];
+      sub_if_negative <= st_next[MAGN];
+      shift_blend <= st_next[BLEND];
+      shift_prop <= st_next[PROP];
+
       pend_valid <= stage_hit | (pend_valid & ~({4{st[LOAD]}} & hot));
       ref_valid <= (ref_valid | ({4{st[LOAD]}} & hot)) & ~restart;
       ref_we <= 4'd0;
@@ -295,13 +342,21 @@ module dpll_filter (
   end
 
   // datapath
+  // LOAD only registers the selected slot and reference, and DIFFER takes
+  // the differences in place, so no stream multiplexer feeds a subtractor.
   always_ff @(posedge clk) begin
     if (st[LOAD]) begin
-      delta_n <= pend_n_sel - ref_n_sel;
-      level_dev <= {1'b0, level_sel} - {1'b0, cfg_start_level};
+      ref_m_q <= ref_m_sel;
+      ref_n_q <= ref_n_sel;
+      ref_c_q <= ref_c_sel;
+      delta_n <= pend_n_sel;
+      level_dev <= {1'b0, level_sel};
       theta_old <= theta_hot;
       fll <= |(hot & (acquire | confirm | ~running));
       skip <= ~|(hot & ref_valid);
+    end else if (st[DIFFER]) begin
+      delta_n <= delta_n - ref_n_q;
+      level_dev <= level_dev - {1'b0, cfg_start_level};
     end
 
     if (st[DELTA]) begin
@@ -314,7 +369,9 @@ module dpll_filter (
     // frame and NCO count deltas, then the phase step in 16.16 frames
     // The NCO count carries 8 fraction bits, which is finer than the timestamp delay noise.
     if (st[LOAD])
-      acc_a <= {4'd0, pend_m_sel - ref_m_sel, 16'd0};
+      acc_a <= {4'd0, pend_m_sel, 16'd0};
+    else if (st[DIFFER])
+      acc_a <= {4'd0, acc_a[31:16] - ref_m_q, 16'd0};
     else if (st[DELTA] & ~fll)
       acc_a <= {{4{alu_sum[31]}}, alu_sum[31:0]};
     else if (st[PHASE] | st[STEP] | st[SUM] | st[MAGN])
@@ -325,7 +382,9 @@ module dpll_filter (
       acc_a <= freq_sel[35:0];
 
     if (st[LOAD])
-      acc_b <= {4'd0, pend_c_sel - ref_c_sel, 8'd0};
+      acc_b <= {4'd0, pend_c_sel, 8'd0};
+    else if (st[DIFFER])
+      acc_b <= {4'd0, acc_b[31:8] - ref_c_q, 8'd0};
     else if (st[ERROR] | st[ESTIMATE])
       acc_b <= alu_sum;
     else if (st[BLEND] | st[INTEG])
@@ -342,8 +401,10 @@ module dpll_filter (
       // an overflowing quotient fills with ones, the saturated step
       rem <= trial[33] ? {rem[30:0], quo[39]} : trial[31:0];
       quo <= {quo[38:0], ~trial[33] | ovf};
-    end else if (st[ADD]) begin
-      quo <= word;
+    end else if (st[ADD] & ~fll) begin
+      {add_carry, quo[19:0]} <= word_low;
+    end else if (st[CLAMP] & ~fll) begin
+      quo <= word_sat;
     end
   end
 

@@ -185,7 +185,7 @@ reference:
     dC = C - C_ref         (frames in 16.8, modulo 2^24)
 
 The first timestamp after a core reset or after an underflow only sets the
-reference. An update takes 57 cycles from ``ts_valid`` to the new word, so
+reference. An update takes 59 cycles from ``ts_valid`` to the new word, so
 four timestamps that arrive back to back are all served within about 230
 cycles.
 
@@ -199,7 +199,7 @@ output is not running, set the word from the source's own figures:
 
 This is exact for a source whose timestamps are exact, whatever the old word
 was, so the loop locks at the second timestamp. The second measurement is
-there because the first new word takes effect 48 cycles after its timestamp,
+there because the first new word takes effect 50 cycles after its timestamp,
 and the part of the interval run at the old word would otherwise appear as a
 phase error. A measured update sets the phase estimate to zero.
 
@@ -322,10 +322,17 @@ Timing and area
 ---------------
 
 The unit's paths are short except the NCO add and the loop filter. Every
-select in the filter comes from a one-hot state flop or the one-hot stream
-flop, the old phase estimate is copied once per update, and the old word waits
-in the idle accumulators while the divider runs, so that the final add needs
-no stream multiplexer. The new word is registered before it goes to the NCO.
+select in the filter comes straight from a flop, and the stream multiplexers
+feed only registers. The filter first copies the served slot and the stream's
+old reference into its own flops and takes the differences in the next cycle.
+The selects of the shared adder and shifter are decoded from the next state
+into flops of their own, one per select. The old phase
+estimate is copied once per update, and the old word waits in the idle
+accumulators while the divider runs, so that the final add needs no stream
+multiplexer. That add takes two cycles, the lower 20 bits and their carry in
+the first and the upper half and the saturation in the second. The copy and
+the split add each cost one cycle per update. The new word is registered
+before it goes to the NCO.
 
 Groups of 16 or more flops with a rare enable sit behind clock gates
 (``clk_gate``, override ``test_en``). Each stream has five of them, for the
@@ -396,7 +403,7 @@ The bench run (66,000 cycles) gave the following results.
 Check                                        Result
 ============================================ ===================================
 word within 0.1% of the source, stream 0     from cycle 32,112 (limit 60,000)
-word within 0.1% of the source, stream 1     from cycle 32,144 (limit 60,000)
+word within 0.1% of the source, stream 1     from cycle 32,160 (limit 60,000)
 word within 0.1% of the source, stream 2     from cycle 2,608
 back within 0.1% after the rate step         44,432 cycles (about 55 updates)
 level, stream 0, from cycle 40,000           28..33 (AUD_START 24)
@@ -404,10 +411,10 @@ level, stream 1, cycles 30,000 to 36,000     18..22
 level, stream 2, cycles 5,000 to 56,000      16..32
 frames out of order, corrupt or missing      0
 stream 3 overflows at cycle 15,000           88 for 344 frames written, level 256
-stream 2 underflows                          1, in the gap, restart 5,979 cycles later
+stream 2 underflows                          1, in the gap, restart 5,977 cycles later
 stream 1 owed count                          peak 15, 2 carries lost, all others
                                              read or still owed
-writes that met a paced read, stream 3       384
+writes that met a paced read, stream 3       382
 back-to-back timestamps                      5
 ============================================ ===================================
 
