@@ -16,6 +16,7 @@ module audio_nco (
   logic [39:0] word;
   logic [39:0] phase;
   logic        carry_low;
+  logic        carry_mid;
   logic        carry_q;
   logic [15:0] frames;
   logic        word_gclk;
@@ -45,17 +46,19 @@ module audio_nco (
   end
 
   // phase accumulator
-  // The add is split at bit 20 with a registered carry, so the upper half
-  // takes the lower carry one cycle late. A frame is paced at most one cycle
-  // late and the average rate is exact.
+  // The add is split at bits 14 and 27 with registered carries, so each part
+  // takes the carry of the part below one cycle late. A frame is paced at most
+  // two cycles late and the average rate is exact.
   always_ff @(posedge clk) begin
     if (rst) begin
       phase <= 40'd0;
       carry_low <= 1'b0;
+      carry_mid <= 1'b0;
       carry_q <= 1'b0;
     end else begin
-      {carry_low, phase[19:0]} <= {1'b0, phase[19:0]} + {1'b0, word[19:0]};
-      {carry_q, phase[39:20]} <= {1'b0, phase[39:20]} + {1'b0, word[39:20]} + {20'd0, carry_low};
+      {carry_low, phase[13:0]} <= {1'b0, phase[13:0]} + {1'b0, word[13:0]};
+      {carry_mid, phase[26:14]} <= {1'b0, phase[26:14]} + {1'b0, word[26:14]} + {13'd0, carry_low};
+      {carry_q, phase[39:27]} <= {1'b0, phase[39:27]} + {1'b0, word[39:27]} + {13'd0, carry_mid};
     end
   end
 

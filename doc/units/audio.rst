@@ -146,9 +146,10 @@ Sample rate     F (decimal)      F (hex)
 192 kHz         168,884,986      0x00_0A10_FAFA
 =============== ================ ========================
 
-The accumulator add is split at bit 20 with a registered carry, so the upper
-half takes the lower half's carry one cycle late. A pace can come one cycle
-late, and the average rate is exact. The word register feeds the adders
+The accumulator add is split into three parts at bits 14 and 27, with a
+registered carry between parts, so each part takes the carry of the part below
+one cycle late. A pace can come up to two cycles late, and the average rate is
+exact. The word register feeds the adders
 directly and is loaded a cycle ahead, so the one-cycle loop is the add alone.
 
 Until the loop makes its first update, the word follows ``cfg_freq_init``
@@ -414,7 +415,7 @@ stream 3 overflows at cycle 15,000           88 for 344 frames written, level 25
 stream 2 underflows                          1, in the gap, restart 5,977 cycles later
 stream 1 owed count                          peak 15, 2 carries lost, all others
                                              read or still owed
-writes that met a paced read, stream 3       382
+writes that met a paced read, stream 3       383
 back-to-back timestamps                      5
 ============================================ ===================================
 
