@@ -437,3 +437,12 @@ macro model in place of the behavioural memories. To show that the checks
 fail, copies of the RTL were run with single faults: reads that win over
 writes, pairs 1 and 2 swapped, no measured word, and owed carries dropped
 while a frame is in flight. The bench failed on each of them.
+
+The NCO bench ``tests/unit/audio_nco_tb.v`` runs one ``audio_nco`` for 120,000
+cycles through FREQ_INIT writes and loop updates, with words that range from
+small ones to all ones. After every edge it checks the word, checks that the
+count is the exact sum of the words added since reset in 16.8 frames or one
+less, and checks that the carry count, the phase and the carries in flight add
+up to that sum exactly. It prints PASS or FAIL at the end, and ``make unit``
+runs it. Copies of the NCO with bit 15 of the phase inverted, with the carry
+out of the low part dropped, or with a wrong count fraction each failed it.
