@@ -354,12 +354,21 @@ Figure                              Result
 =================================== ======================================
 Cells (generic Yosys ``synth``)     9,780, of which ``dpll_filter`` 5,613
 Cells (ASAP7, flow ABC script)      12,772, 1,550 um2
-Flops                               1,737 (filter 1,057, NCO 99 and pacer
+Flops                               1,821 (filter 1,137, NCO 100 and pacer
                                     38 per stream, input 132)
 Clock gates                         20
 Setup at 0.8 ns after repair        met
 Setup at 0.7 ns after repair        WNS -1.8 ps
 =================================== ======================================
+
+The cell and setup rows were taken before the filter's copy and split add and
+the three-part NCO add. The flop row comes from the block's flow synthesis
+after those changes, which gave 86,442 cells for the whole block against
+85,762 before them. On those two netlists, timed at the slow corner with no
+wires and before repair, the worst setup slack into the filter's ``acc_a``,
+``acc_b``, ``delta_n``, ``quo``, ``rem`` and ``level_dev`` went from -38 to
+-62 ps to between -15 and +141 ps, and into the NCO phase and carries from -49
+and -70 ps to +56 and +49 ps.
 
 Verification
 ------------
