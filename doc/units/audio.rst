@@ -146,9 +146,10 @@ Sample rate     F (decimal)      F (hex)
 192 kHz         168,884,986      0x00_0A10_FAFA
 =============== ================ ========================
 
-The accumulator add is split at bit 20 with a registered carry, so the upper
-half takes the lower half's carry one cycle late. A pace can come one cycle
-late, and the average rate is exact. The word register feeds the adders
+The accumulator add is split into three parts at bits 14 and 27, with a
+registered carry between parts, so each part takes the carry of the part below
+one cycle late. A pace can come up to two cycles late, and the average rate is
+exact. The word register feeds the adders
 directly and is loaded a cycle ahead, so the one-cycle loop is the add alone.
 
 Until the loop makes its first update, the word follows ``cfg_freq_init``
@@ -185,7 +186,7 @@ reference:
     dC = C - C_ref         (frames in 16.8, modulo 2^24)
 
 The first timestamp after a core reset or after an underflow only sets the
-reference. An update takes 57 cycles from ``ts_valid`` to the new word, so
+reference. An update takes 59 cycles from ``ts_valid`` to the new word, so
 four timestamps that arrive back to back are all served within about 230
 cycles.
 
@@ -199,7 +200,7 @@ output is not running, set the word from the source's own figures:
 
 This is exact for a source whose timestamps are exact, whatever the old word
 was, so the loop locks at the second timestamp. The second measurement is
-there because the first new word takes effect 48 cycles after its timestamp,
+there because the first new word takes effect 50 cycles after its timestamp,
 and the part of the interval run at the old word would otherwise appear as a
 phase error. A measured update sets the phase estimate to zero.
 
@@ -322,10 +323,17 @@ Timing and area
 ---------------
 
 The unit's paths are short except the NCO add and the loop filter. Every
-select in the filter comes from a one-hot state flop or the one-hot stream
-flop, the old phase estimate is copied once per update, and the old word waits
-in the idle accumulators while the divider runs, so that the final add needs
-no stream multiplexer. The new word is registered before it goes to the NCO.
+select in the filter comes straight from a flop, and the stream multiplexers
+feed only registers. The filter first copies the served slot and the stream's
+old reference into its own flops and takes the differences in the next cycle.
+The selects of the shared adder and shifter are decoded from the next state
+into flops of their own, one per select. The old phase
+estimate is copied once per update, and the old word waits in the idle
+accumulators while the divider runs, so that the final add needs no stream
+multiplexer. That add takes two cycles, the lower 20 bits and their carry in
+the first and the upper half and the saturation in the second. The copy and
+the split add each cost one cycle per update. The new word is registered
+before it goes to the NCO.
 
 Groups of 16 or more flops with a rare enable sit behind clock gates
 (``clk_gate``, override ``test_en``). Each stream has five of them, for the
@@ -346,12 +354,21 @@ Figure                              Result
 =================================== ======================================
 Cells (generic Yosys ``synth``)     9,780, of which ``dpll_filter`` 5,613
 Cells (ASAP7, flow ABC script)      12,772, 1,550 um2
-Flops                               1,737 (filter 1,057, NCO 99 and pacer
+Flops                               1,821 (filter 1,137, NCO 100 and pacer
                                     38 per stream, input 132)
 Clock gates                         20
 Setup at 0.8 ns after repair        met
 Setup at 0.7 ns after repair        WNS -1.8 ps
 =================================== ======================================
+
+The cell and setup rows were taken before the filter's copy and split add and
+the three-part NCO add. The flop row comes from the block's flow synthesis
+after those changes, which gave 86,442 cells for the whole block against
+85,762 before them. On those two netlists, timed at the slow corner with no
+wires and before repair, the worst setup slack into the filter's ``acc_a``,
+``acc_b``, ``delta_n``, ``quo``, ``rem`` and ``level_dev`` went from -38 to
+-62 ps to between -15 and +141 ps, and into the NCO phase and carries from -49
+and -70 ps to +56 and +49 ps.
 
 Verification
 ------------
@@ -396,7 +413,7 @@ The bench run (66,000 cycles) gave the following results.
 Check                                        Result
 ============================================ ===================================
 word within 0.1% of the source, stream 0     from cycle 32,112 (limit 60,000)
-word within 0.1% of the source, stream 1     from cycle 32,144 (limit 60,000)
+word within 0.1% of the source, stream 1     from cycle 32,160 (limit 60,000)
 word within 0.1% of the source, stream 2     from cycle 2,608
 back within 0.1% after the rate step         44,432 cycles (about 55 updates)
 level, stream 0, from cycle 40,000           28..33 (AUD_START 24)
@@ -404,10 +421,10 @@ level, stream 1, cycles 30,000 to 36,000     18..22
 level, stream 2, cycles 5,000 to 56,000      16..32
 frames out of order, corrupt or missing      0
 stream 3 overflows at cycle 15,000           88 for 344 frames written, level 256
-stream 2 underflows                          1, in the gap, restart 5,979 cycles later
+stream 2 underflows                          1, in the gap, restart 5,977 cycles later
 stream 1 owed count                          peak 15, 2 carries lost, all others
                                              read or still owed
-writes that met a paced read, stream 3       384
+writes that met a paced read, stream 3       383
 back-to-back timestamps                      5
 ============================================ ===================================
 
@@ -429,3 +446,12 @@ macro model in place of the behavioural memories. To show that the checks
 fail, copies of the RTL were run with single faults: reads that win over
 writes, pairs 1 and 2 swapped, no measured word, and owed carries dropped
 while a frame is in flight. The bench failed on each of them.
+
+The NCO bench ``tests/unit/audio_nco_tb.v`` runs one ``audio_nco`` for 120,000
+cycles through FREQ_INIT writes and loop updates, with words that range from
+small ones to all ones. After every edge it checks the word, checks that the
+count is the exact sum of the words added since reset in 16.8 frames or one
+less, and checks that the carry count, the phase and the carries in flight add
+up to that sum exactly. It prints PASS or FAIL at the end, and ``make unit``
+runs it. Copies of the NCO with bit 15 of the phase inverted, with the carry
+out of the low part dropped, or with a wrong count fraction each failed it.
