@@ -2,8 +2,8 @@
 # Database comparison
 #
 # Usage: db_compare.sh A.odb B.odb [work folder]
-# Exits 0 when the two databases write the same DEF, 1 when they differ, 2
-# when a database can't be read or written.
+# Exits 0 when the two databases write the same DEF and the same route
+# guides, 1 when they differ, 2 when a database can't be read or written.
 set -uo pipefail
 
 first=${1:?first database}
@@ -29,6 +29,14 @@ for db in "$first" "$second"; do
     cat > "$work/write_$index.tcl" <<EOF
 read_db $db
 write_def $work/db_$index.def
+set guides [open $work/db_$index.guides w]
+foreach net [[ord::get_db_block] getNets] {
+    foreach guide [\$net getGuides] {
+        set box [\$guide getBox]
+        puts \$guides "[\$net getName] [[\$guide getLayer] getName] [\$box xMin] [\$box yMin] [\$box xMax] [\$box yMax]"
+    }
+}
+close \$guides
 EOF
     if ! openroad -no_init -threads 1 -exit "$work/write_$index.tcl" > "$work/write_$index.log" 2>&1; then
         echo "db_compare: writing $db failed, see $work/write_$index.log"
@@ -37,8 +45,13 @@ EOF
     [ -s "$work/db_$index.def" ] || { echo "db_compare: no DEF from $db"; exit 2; }
 done
 
-if cmp -s "$work/db_1.def" "$work/db_2.def"; then
-    echo "db_compare: same DEF (the files differ only in their encoding)"
+same_guides=1
+if ! cmp -s "$work/db_1.guides" "$work/db_2.guides"; then
+    same_guides=0
+    echo "db_compare: route guides differ in $(diff "$work/db_1.guides" "$work/db_2.guides" | grep -c '^[<>]') lines"
+fi
+if cmp -s "$work/db_1.def" "$work/db_2.def" && [ $same_guides -eq 1 ]; then
+    echo "db_compare: same DEF and route guides (the files differ only in their encoding)"
     exit 0
 fi
 
