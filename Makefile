@@ -3,6 +3,9 @@
 SHELL  := /bin/bash
 CONFIG := signoff/dptun_rx.toml
 JOBS   ?= 8
+# The sign-off record is made at 8 OpenROAD threads, and another count can
+# give another database.
+FLOW_THREADS := 8
 
 export TMPDIR := /tmp
 
