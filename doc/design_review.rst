@@ -227,6 +227,98 @@ margins that rested on them.
        At the 99th percentile the global-route view reads setup 23.0 ps and
        hold 5.9 ps better than sign-off.
      - ``flow/setup.tcl`` sets 23 ps for setup and keeps 15 ps for hold, with
-       its reason.
-     - Not yet covered. Pass-2 ran with 15 ps, and no recorded run has used
-       the new margins.
+       its reason. Since 1.0.1 setup takes 33 ps, the gap and the block's own
+       10 ps (``runs/margins.rst``).
+     - Run A (cf70e42), whose whole sign-off read setup +16.1 ps at SS and
+       hold +5.1 ps at FF in every mode (``runs/release.rst``).
+
+Review of the 1.0.1 RTL changes
+-------------------------------
+
+Two changes to the frozen RTL were each reviewed in the plan's way, against
+the interface specification and the unit descriptions alone, by a reviewer
+who had not seen them. P cases concern the lane ingress change, which holds a
+new pad region one cycle in ``pad_new_v``, ``pad_new_start`` and
+``pad_new_end`` before it enters the two slots (commit 6eed8cd). A cases
+concern the audio change, which registers the loop filter's stream selects
+in a new DIFFER state, splits its word add over ADD and a new CLAMP state,
+and splits the NCO's phase add at bits 14 and 27 (commits 2a39696 and
+cd51f7f). Rows of severity none are cases that the reviewer worked and found
+correct. The reviewers ran ``make unit`` and side-by-side benches of the old
+and new RTL of their own. Those benches are not part of the project.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 27 27
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - A packet cut by a sop leaves two pad words, the next packet is
+       header-only with one, and a third packet's header follows at once.
+       The old RTL accepts the third packet and the new one drops it, because
+       each region now counts as pending one cycle longer. Under random
+       truncations drops rose from 183 to 232 of about 2,700 packets.
+     - minor
+     - Not changed in 1.0.1. The acceptance rule of the interface
+       specification (Lane reception) still holds. The reviewer's fix, which
+       treats slot a as free in the cycle of its last pad word, puts an
+       increment and compare back on the accept path and was not taken.
+     - None. ``truncations faster than padding`` only checks that a packet
+       is dropped.
+   * - P2
+     - A 252-byte packet cut after one payload word, followed by a complete
+       64-byte packet on the same lane, delivers the second packet 22 cycles
+       (old RTL) or 23 cycles (new) after the lane word that completes its
+       first 16 bytes. The 16-cycle latency rule does not say that it excludes
+       a packet behind a truncated one.
+     - minor
+     - Open in the specification. The 16 words of the cut packet leave
+       first, so no design can meet the rule as written in this case.
+     - None.
+   * - P3 to P12
+     - Capacity (never a third region, the register never meets two full
+       slots), ``wr_ptr`` during the register cycle, a region found as
+       another completes, back-to-back truncations and header-only packets,
+       a cut in the last word of the space, the gap timeout, header-only
+       latency, reset in mid run, pointer wrap at 128 and 256, scan and test
+       mode.
+     - none
+     - None needed.
+     - ``make unit`` (26 reorder tests, among them the new
+       ``wr_ptr`` check and the cut in the last word of the space),
+       ``make xcheck``, the reviewer's own random bench.
+   * - P13
+     - The size table of the reorder unit omits the 17 new flops per lane.
+     - minor
+     - Update the table from the next synthesis.
+     - None.
+   * - A1, A2, A4 to A11
+     - Four streams' timestamps back to back (every update served, the last
+       word 226 cycles after the last timestamp), a FREQ_INIT write near an
+       update, ``cfg_start_level`` read in DIFFER, stream state mixed between
+       streams, the ALU and shifter selects decoded from ``st_next``,
+       saturation at both limits of the split add, carries at the 14 and 27
+       bit splits over phase wrap and word changes, reset in mid-update,
+       underflow restart, the audio unit description's figures.
+     - none
+     - None needed.
+     - ``make unit`` (``audio_nco_tb`` checks pacing and ``count`` exactly),
+       the bench's exact tracking-word check, the reviewer's own
+       side-by-side bench (about 35,000 updates) and an exhaustive check of
+       the split add at the limits. No project test covers the 59-cycle
+       update, four streams back to back, the saturation limits or a reset
+       in mid-update.
+   * - A3
+     - While a stream runs and its first two measuring timestamps after a
+       reset both give dN = 0, a FREQ_INIT write in the 44 cycles before the
+       first tracking update shows in the word and is then overwritten by
+       the earlier FREQ_INIT plus the step. The window was 43 cycles before
+       the change.
+     - minor
+     - Not changed. Software cannot time a register write to the cycle. The
+       audio unit description should state the window.
+     - None. Found by reading the RTL, not run.

@@ -8,29 +8,26 @@ each with its long west edge against the adapter fabric. This page tells you
 how to place and connect them and what the block assumes of the chip. The
 ports and registers are specified in the interface specification.
 
-The figures below come from pass-2, whose final database after its ECO stage
-(commit ea74db1) is the one in the hand-off. It is not signed off. The whole
-sign-off of its routed database before the ECO stage (commit eb38b4a) failed
-the IR-drop check at 3.17% on ``VSS`` and left one setup endpoint and two
-slews to the ECO stage. After the ECO stage only the parasitics, slack and
-electrical checks were run again, and they found setup +3.0 ps at SS, hold
-+3.1 ps at FF, and no slew or capacitance over its limit (see the run record,
-Second full pass). Each figure names the run that made
-it, so that it can be replaced from the next pass:
+The figures below are those of run A, a clean ``make signoff`` of commit
+cf70e42 at the Makefile's defaults (8 threads). Run A is not the release run.
+Two clean runs of cf70e42, A and B, wrote byte-identical files at every stage
+from synthesis to the final database and netlist (``6_final.odb`` and
+``6_final.v``). Their GDS files differ only in the date fields of the header
+and structures. A clean release run of the same commit and flow therefore
+gives the same databases. The whole sign-off of run A's final database passed
+all 28 checks that apply to the block. It found a worst setup slack of
++16.1 ps at SS and a worst hold slack of +5.1 ps at FF in the func mode, and
+no slew or capacitance over its limit. Each figure names the run that made it:
 
 ================================ ==========================================
 Run                              Meaning
 ================================ ==========================================
-pass-2, sign-off                 The whole sign-off of the routed database
-                                 before the ECO stage. The clock, power and
-                                 IR-drop figures come from it, because the
-                                 ECO stage (23 buffers in 14 nets, one cell
-                                 changed in threshold voltage) was not
-                                 followed by those checks.
-pass-2, sign-off after ECO       The parasitics, slack and electrical checks
-                                 on the final database.
-pass-2, hand-off                 ``make handoff`` on the final database.
-pass-2, bench                    The testbench runs of the whole sign-off.
+run A, sign-off                  The whole sign-off (``signoff run``) of run
+                                 A's final database. The clock, slack,
+                                 power and IR-drop figures come from it.
+run A, final database            Run A's final database, ``6_final.odb``.
+run A, hand-off                  ``make handoff`` on the final database.
+run A, bench                     The testbench runs of the whole sign-off.
 ================================ ==========================================
 
 Hand-off views
@@ -38,7 +35,7 @@ Hand-off views
 
 ``make handoff`` writes every view from the final database into
 ``build/handoff/`` (or the directory that ``HANDOFF`` names) and stops on the
-first view that fails its check. Pass-2's views are in ``build/handoff_p2/``.
+first view that fails its check.
 
 .. list-table::
    :header-rows: 1
@@ -60,9 +57,9 @@ first view that fails its check. Pass-2's views are in ``build/handoff_p2/``.
    * - ``dptun_rx.v``
      - Netlist with the scan chains, without supply pins and without taps,
        fillers and decaps, for simulation and timing.
-     - Written by the final stage. Pass-2's sign-off proved the netlist
-       before the ECO stage equivalent and simulated it. The netlist after
-       the ECO stage has been through neither.
+     - Written by the final stage. Run A's sign-off proved the netlist of
+       the final database equivalent to the RTL, with ``scan_en`` and
+       ``test_mode`` at 0, and simulated it with every bench run.
    * - ``dptun_rx_pg.v``
      - Netlist with ``VDD`` and ``VSS`` as ports and on every cell, taps,
        fillers and decaps included, for LVS.
@@ -118,8 +115,8 @@ the AHB, clock, reset and test wiring of the two meets between them.
 
 The west pins alternate between M4 (0.192 x 0.024 um) and M6
 (0.256 x 0.032 um) at a pitch of 0.404 to 0.508 um. The groups, north to
-south, as ``flow/handoff.tcl`` listed them from pass-2's final database
-(pass-2, hand-off, pin centres):
+south, as ``flow/handoff.tcl`` listed them from run A's final database
+(run A, hand-off, pin centres):
 
 =========== ===== ========== ================== =================
 Group       Pins  Order      North end (um)     South end (um)
@@ -137,7 +134,8 @@ Group       Pins  Order      North end (um)     South end (um)
 
 Within a group the order is that of the interface specification, each bus
 from bit 0. The 135 north pins run west to east from ``hsel`` at x = 126.300
-um to ``mbist_fail`` at x = 183.900 um, alternating between M5 and M7.
+um to ``mbist_fail`` at x = 183.900 um, alternating between M5 and M7 (run A,
+hand-off).
 
 The abstract obstructs M1 to M7 over the whole outline and leaves M8 and M9
 to the chip's grid. Keep chip signals off M8 and M9 over the block.
@@ -148,9 +146,9 @@ Power grid and IR drop
 The supply pins are the block's M9 straps: nine ``VDD`` and nine ``VSS``
 straps, vertical, 1.6 um wide, from y = 2.151 to 276.489 um. ``VDD`` straps
 start at x = 6.96 um and ``VSS`` straps at x = 3.36 um, every 21.6 um
-(pass-2, hand-off). Under them the block has its own horizontal M8 straps,
+(run A, hand-off). Under them the block has its own horizontal M8 straps,
 1.6 um wide at a 21.6 um pitch, ``VDD`` from y = 6.96 um and ``VSS`` from
-y = 3.36 um, 13 of each (pass-2, final database). The abstract does not show
+y = 3.36 um, 13 of each (run A, final database). The abstract does not show
 them. Any chip M8 or M9 strap that crosses the block must therefore lie on a
 block strap of the same net, and under MX the M8 straps move to
 278.640 - y.
@@ -162,34 +160,29 @@ gets what the block leaves:
 
 ======= =================== ======== ============ ===============================
 Rail    Block               Share of Limit        Left to the chip's grid at M9
-        (pass-2, sign-off)  limit
+        (run A, sign-off)   limit
 ======= =================== ======== ============ ===============================
-``VDD`` 2.83% (19.8 mV)     94%      3% (21 mV)   0.17% (1.2 mV), at least
-                                                  698.8 mV
-``VSS`` 3.17% (22.2 mV)     106%     3% (21 mV)   None. The block alone is
-                                                  1.2 mV over the limit.
+``VDD`` 2.36% (16.5 mV)     79%      3% (21 mV)   0.64% (4.5 mV), at least
+                                                  695.5 mV
+``VSS`` 2.58% (18.0 mV)     86%      3% (21 mV)   0.42% (3.0 mV), at most
+                                                  3.0 mV above 0 V
 ======= =================== ======== ============ ===============================
 
-Pass-2's figures predate a change to the clock-tree stage, and a release run
-will judge that change with sign-off's own analysis. On both rails the worst
-node is at ``clkbuf_macro_u_reorder_mem_l1_hi_u_macro`` (x = 82.134 um,
-y = 274.59 um on ``VDD`` and 274.86 um on ``VSS``). It is one of the register
-files' own clock buffers in the top row of the lane-1 register-file channel,
-where pass-2's clock-tree stage placed it away from the channel's ground
-strap. The stage now centres each of these buffers on the nearest ground
-strap (see the run record, Macro clock buffers and the VSS drop). Away from
-that rail segment, pass-2's worst nodes were the register files' own supply
-pins, at 16.5 mV (2.36%) on ``VDD`` at ``u_reorder_mem_l0_hi`` and 18.0 mV
-(2.58%) on ``VSS`` at ``u_reorder_mem_l2_lo`` (pass-2, sign-off). All these
-points lie under the north edge, or under the south edge in an MX instance.
+The worst node of each rail is a supply pin of a register file in the top
+row. On ``VDD`` it is that of ``u_reorder_mem_l0_hi`` at x = 58.700 um,
+y = 259.824 um, and on ``VSS`` that of ``u_reorder_mem_l2_lo`` at
+x = 97.780 um, y = 259.440 um (run A, sign-off). The register files' own clock
+buffers in the same row, which the clock-tree stage centres on the nearest
+ground strap, read at most 12.6 mV on ``VDD`` and 14.2 mV on ``VSS`` (run A,
+sign-off). All these points lie under the north edge, or under the south edge
+in an MX instance.
 
-On pass-2's figures the chip's grid has 1.2 mV left on ``VDD`` and nothing on
-``VSS``, so pass-2 cannot be integrated within the limit. Size your grid from
-the release run's figures. The margin must hold at every M9 pin of both
-instances while each draws its workload current, about 223 mA (156.2 mW at
-0.7 V). The block's figures are estimates, because they rest on the macros'
-typical-only Liberty and count the specification's macro power, which makes
-them pessimistic.
+On run A's figures the chip's grid may drop at most 4.5 mV on ``VDD`` and
+3.0 mV on ``VSS`` between the bump and the block's M9 pins. Size your grid to
+these margins. They must hold at every M9 pin of both instances while each
+draws its workload current, about 223 mA (156.3 mW at 0.7 V). The block's
+figures are estimates, because they rest on the macros' typical-only Liberty
+and count the specification's macro power, which makes them pessimistic.
 
 Clocks
 ------
@@ -213,54 +206,54 @@ registers, not from the clock pin. Balance the fabric's clock to that arrival:
      - FF
      - Run
    * - ``clk_core`` mean arrival at the registers, fabric driver (ps)
-     - 424.3
-     - 324.3
-     - 267.9
-     - pass-2, sign-off
+     - 420.2
+     - 321.3
+     - 265.5
+     - run A, sign-off
    * - ``hclk`` mean arrival at the registers, fabric driver (ps)
-     - 212.5
-     - 154.0
-     - 121.8
-     - pass-2, sign-off
+     - 215.7
+     - 156.5
+     - 123.7
+     - run A, sign-off
    * - ``clk_core`` mean arrival in the func constraints (ps)
-     - 424.4
+     - 420.2
      -
      -
-     - pass-2, hand-off
+     - run A, hand-off
    * - ``hclk`` mean arrival in the func constraints (ps)
-     - 212.5
+     - 215.7
      -
      -
-     - pass-2, hand-off
+     - run A, hand-off
    * - ``clk_core`` mean arrival, ideal edge at the pin (ps)
-     - 413.8
-     - 317.7
-     - 263.2
-     - pass-2, hand-off
+     - 409.9
+     - 314.8
+     - 260.8
+     - run A, hand-off
    * - ``hclk`` mean arrival, ideal edge at the pin (ps)
-     - 187.6
-     - 139.6
-     - 112.3
-     - pass-2, hand-off
+     - 190.4
+     - 141.7
+     - 114.1
+     - run A, hand-off
    * - ``clk_core`` port register skew (ps, 40 allowed)
-     - 15.5
-     - 11.5
-     - 10.5
-     - pass-2, sign-off
+     - 18.5
+     - 15.2
+     - 13.7
+     - run A, sign-off
    * - ``hclk`` port register skew (ps, 125 allowed)
-     - 14.9
-     - 13.0
-     - 12.3
-     - pass-2, sign-off
+     - 12.4
+     - 10.7
+     - 9.9
+     - run A, sign-off
 
 Sign-off and the func constraints drive each clock pin through a
 ``BUFx4_ASAP7_75t_R``, like every other input. The ideal-edge rows are the
 arrivals that the timing views carry, computed without that driver. At SS
-they read 10.6 ps below the func constraints on ``clk_core`` and 24.9 ps below
-on ``hclk``, whose pin capacitance is 8.2 fF against 3.2 fF on ``clk_core``
+they read 10.3 ps below the func constraints on ``clk_core`` and 25.3 ps below
+on ``hclk``, whose pin capacitance is 8.4 fF against 3.1 fF on ``clk_core``
 (SS view). The difference is the driver's delay and the slower edge that it
-gives the tree. The func constraints were written after the ECO stage and
-agree with sign-off's arrivals, taken before it, within 0.2 ps at SS.
+gives the tree. The func constraints and sign-off's arrivals come from the
+same final database and agree within 0.1 ps at SS.
 
 Balance the fabric's clock to the arrival with the driver, because the port
 budgets count from it. If your clock driver differs from a
@@ -280,30 +273,30 @@ arrival at a clock pin of each tree (``min_clock_tree_path`` and
      - FF
      - Run
    * - ``clk_core`` earliest and latest (ps)
-     - 359.1, 454.0
-     - 278.2, 345.6
-     - 232.2, 284.0
-     - pass-2, hand-off
+     - 349.7, 449.1
+     - 271.3, 344.0
+     - 226.3, 289.7
+     - run A, hand-off
    * - ``hclk`` earliest and latest (ps)
-     - 171.2, 204.5
-     - 127.0, 154.0
-     - 102.4, 125.5
-     - pass-2, hand-off
+     - 173.5, 204.6
+     - 128.9, 153.7
+     - 103.8, 124.8
+     - run A, hand-off
 
 A clock-tree tool that takes the latest path as the block's insertion delay
-would balance ``clk_core`` about 40 ps late at SS. Give it the mean arrival
+would balance ``clk_core`` about 39 ps late at SS. Give it the mean arrival
 instead.
 
-Clock slew at the flops is at most 29.6 ps at the typical corner (60 ps
-allowed, pass-2, sign-off).
+Clock slew at the flops is at most 33.8 ps at the typical corner (60 ps
+allowed, run A, sign-off).
 
 Port budgets, drivers and loads
 -------------------------------
 
-In pass-2 (sign-off after ECO) the block met its port budgets, counted from
+Run A's sign-off found that the block meets its port budgets, counted from
 the mean arrival above, with a ``BUFx4_ASAP7_75t_R`` driving every input (clocks included) and 3.5 fF on every
-output (the sign-off configuration and the SDC). Every port meets a buffer or
-a hold delay cell beside its pin, never logic (pass-2, sign-off after ECO).
+output (the sign-off configuration and the SDC). Every port meets a buffer
+before any logic (run A, sign-off).
 
 ================ ================================ ============ =================
 Interface        Ports                            Clock        Budget
@@ -369,8 +362,8 @@ SDC.
 
 The parasitics come from OpenROAD's extraction with the kit's one set of
 rules, so the three SPEFs differ only in their date line. Each matches the
-SPEF that pass-2's sign-off after ECO extracted from the same database, apart
-from that line.
+SPEF that run A's sign-off extracted from the same database, apart from that
+line.
 
 The mode SDCs are the committed constraints of each mode as OpenSTA resolved
 and wrote them with the trees built. They hold the clocks with their
@@ -390,18 +383,18 @@ Test
 Scan
 ~~~~
 
-There are 16 chains from ``scan_in[i]`` to ``scan_out[i]``, 14 of 1,398 flops
-and two of 1,397 (chains 10 and 13). Every flop inverts, so chains 10 and 13
-deliver the inverse of what entered them. Chain 15 starts with the 991
-``hclk`` flops, then passes through the lockup latch ``scan_lockup_15_0``
-(``DLLx1``, clocked by ``hclk``) to 407 ``clk_core`` flops. The other chains
-are all ``clk_core``. To shift at 100 MHz, hold ``test_mode`` and ``scan_en``
-at 1, ``mbist_en`` at 0 and both resets high, and run ``clk_core`` and
-``hclk`` in phase from one 10 ns tester clock. The scan ports have 5 ns each
-from the mean arrival, which the shift constraints take at 421.5 ps on
-``clk_core`` and 224.0 ps on ``hclk`` at SS (pass-2, hand-off). The flop order
-is in ``dptun_rx_scan.txt`` (pass-2, hand-off, checked against the final
-database).
+There are 16 chains from ``scan_in[i]`` to ``scan_out[i]``, 11 of 1,406 flops
+and five of 1,407 (chains 0, 2, 3, 8 and 15). Every flop inverts, so these
+five chains deliver the inverse of what entered them. Chain 15 starts with
+the 991 ``hclk`` flops, then passes through the lockup latch
+``scan_lockup_15_0`` (``DLLx1``, clocked by ``hclk``) to 416 ``clk_core``
+flops. The other chains are all ``clk_core``. To shift at 100 MHz, hold
+``test_mode`` and ``scan_en`` at 1, ``mbist_en`` at 0 and both resets high,
+and run ``clk_core`` and ``hclk`` in phase from one 10 ns tester clock. The scan ports have 5 ns each
+from the mean arrival, which the shift constraints take at 419.5 ps on
+``clk_core`` and 225.7 ps on ``hclk`` at SS (run A, hand-off). The chains and
+the flop order are in ``dptun_rx_scan.txt`` (run A, hand-off, checked against
+the final database).
 
 Memory BIST
 ~~~~~~~~~~~
@@ -409,7 +402,7 @@ Memory BIST
 Set ``mbist_en`` and raise ``mbist_start``, or write 1 to
 BIST_CTRL, then wait for ``mbist_done`` and read ``mbist_fail`` or
 BIST_RESULT. A pass is March C- over all 18 macros at once and took 2,571
-``clk_core`` cycles from ``mbist_start`` (pass-2, bench, test=bist), under the
+``clk_core`` cycles from ``mbist_start`` (run A, bench, test=bist), under the
 4,000 allowed. Stop functional traffic first, because a pass overwrites
 every macro. ``dptun_rx_bist.txt`` gives the bit of each macro in BIST_RESULT
 with its instance and place.
@@ -423,16 +416,16 @@ an estimate, because the macros' share rests on their typical-only Liberty.
 ============================ ========== ==================
 Group                        mW         Run
 ============================ ========== ==================
-Macros                       122.1      pass-2, sign-off
-Clock network                14.0       pass-2, sign-off
-Sequential                   17.1       pass-2, sign-off
-Combinational                3.0        pass-2, sign-off
-Total (leakage 2.5)          156.2      pass-2, sign-off
+Macros                       122.1      run A, sign-off
+Clock network                14.0       run A, sign-off
+Sequential                   17.3       run A, sign-off
+Combinational                2.9        run A, sign-off
+Total (leakage 2.5)          156.3      run A, sign-off
 ============================ ========== ==================
 
 Each instance draws this from its own M9 pins. The activity comes from a run
 without cell delays, so glitch power is left out. The figures are of the
-database before the ECO stage, whose 23 added buffers are not counted.
+final database.
 
 Estimates
 ---------

@@ -97,3 +97,121 @@ SIGNOFF PASS, 29 passed, exit 0. ``signoff run signoff/dptun_rx.toml -j 12
 A ``make -j2`` start had printed "inputs changed" lines with failed stamp
 moves, a race between two targets checking the same stamps, without
 rebuilding any database; it was stopped, and the run above used ``-j1``.
+
+Release 1.0.1
+-------------
+
+Reruns of 1.0
+~~~~~~~~~~~~~
+
+Two clean checkouts of commit b6a94e0 ran ``make signoff`` side by side,
+one at the Makefile's defaults (8 threads) and one at 12 threads. Both ended
+SIGNOFF FAIL on slack alone::
+
+    FAIL  slack        61 of 63 items passed
+            fail setup/func/SS: -0.000364 ns (at least 0), u_lane1.st[0]$_SDFFE_PP0P_/QN to u_lane1.pad_a_end[3]$_DFF_P_/D; 2 of 46924 endpoints miss, by 0.000678 ns in all
+
+and -0.00225 ns on the same path at 12 threads (3 endpoints). Hold at FF read
++4.4 and +3.6 ps and IR 2.58%. ``make signoff`` stopped at the failure, so the
+own checks did not run. The cause of the spread is in ``repeat.rst``, the
+margins in ``margins.rst``.
+
+Runs A and B
+~~~~~~~~~~~~
+
+Two clean checkouts of commit cf70e42 ran ``make signoff`` side by side at
+the Makefile's defaults (8 threads, 8 jobs), started together. Every stage
+output was identical between them (``repeat.rst``). Run B was stopped after
+its GDS, since its databases equalled run A's. Stage times of run A (s):
+synthesis 86, floorplan to scan swap 97, global placement and scan stitch
+63, repair 701, SLVT repair 92, detailed placement 24, clock tree 516, global
+route 740, detailed route 2,010, fill and extraction 49, ECO 1,257, final 92,
+GDS 13.
+
+Before the ECO stage the database's own extraction read setup +19.0 ps at SS.
+The ECO stage changed 10 nets, routed 290 nets again with 0 violations
+left, and the final report read::
+
+    report: 6_final func slow (extracted wires): setup WNS 16.1 ps, TNS 0.0 ps, 0 failing; hold WNS 16.5 ps, ...
+    report: 6_final func fast (extracted wires): setup WNS 168.3 ps, TNS 0.0 ps, 0 failing; hold WNS 5.1 ps, ...
+
+``check_slvt`` in the final report: 3,084 SLVT cells, 2.86% of 107,982 cells
+(limit 28%).
+
+Whole sign-off with ``--record``
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``signoff run signoff/dptun_rx.toml -j 6 --record --out build/signoff/record``
+on run A's final database::
+
+    PASS  slack        63 of 63 items passed, 491 s
+    PASS  ir           2 of 2 items passed, 846 s
+    PASS  drc          3 of 3 items passed, 1651 s
+    PASS  mutants      2 of 2 items passed, 1718 s
+    N/A   record       17 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS dptun_rx: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20
+
+   * - Figure
+     - Release 1.0 (260a5a0)
+     - Run A (cf70e42)
+   * - Setup, SS, func and bist
+     - +8.0 ps
+     - +16.1 ps
+   * - Hold, FF, func, bist and shift
+     - +2.3 ps
+     - +5.1 ps
+   * - Worst setup path
+     - lane ingress
+     - ``sdp_ready`` to ``u_sdp_egress.skid_valid_q``
+   * - Clock slew at flops, TT
+     - 30.7 ps
+     - 33.8 ps
+   * - clk_core mean arrival, SS, TT, FF
+     - 427.7, 327.1, 270.3 ps
+     - 420.2, 321.3, 265.5 ps
+   * - Port register skew, clk_core, SS
+     - not recorded here
+     - 18.5 ps (40 allowed)
+   * - IR drop, VDD and VSS
+     - 2.36%, 2.58%
+     - 2.36%, 2.58%
+   * - Power, workload, TT
+     - 156.2 mW
+     - 156.3 mW
+   * - Synthesized cells
+     - 85,744
+     - 86,156
+   * - Cell area
+     - 16,860 um2
+     - 16,726 um2
+   * - Placed cells
+     - 109,586
+     - 107,982
+
+Timing, power and IR figures rest on the macros' typical-only views and are
+estimates. The record run renewed ``runs/signoff.csv``, which the release
+commit carries.
+
+``make signoff`` of run A
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Run A's own ``make signoff`` wrote the hand-off and then ran the whole
+sign-off into ``build/signoff/dptun_rx``. That run started while the
+``--record`` run was still going and reached its record check after the
+record had been renewed in the same checkout, so it compared against the new
+``runs/signoff.csv``::
+
+    SIGNOFF PASS dptun_rx: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The own checks then ran (``scripts/own_checks.sh``): floorplan, SLVT, scan,
+scan simulation (16 chains of 1,406 and 1,407 flops shift), clock report at
+the slow and fast corners, and xcheck::
+
+    own checks: 7 passed, 0 failed
+
+This is not the release run. That is a clean ``make signoff`` of the commit
+that carries the renewed record, which has not run.

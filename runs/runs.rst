@@ -202,3 +202,72 @@ typical-only timing view are estimates.
      - ``release.rst``: first sign-off FAIL on ``record`` alone (figures moved
        from pass-2's); ``--record`` run SIGNOFF PASS; IR VDD 2.36%, VSS 2.58%
        (estimate); own checks pass
+   * - rerun-1, rerun-2
+     - b6a94e0
+     - ``make signoff`` from clean checkouts, 8 and 12 threads, side by side
+     - -0.4, -2.3 (sign-off, SS)
+     - -0.0007, -0.0023 (2 and 3 endpoints)
+     - +4.4, +3.6 (FF)
+     - 0
+     - 0
+     - n/a
+     - ``repeat.rst``: SIGNOFF FAIL on slack alone, path
+       ``u_lane1.st[0]`` to ``u_lane1.pad_a_end[3]`` with every cell SLVT;
+       the runs parted at the clock tree stage; own checks not run
+   * - repeat-cts
+     - 224e3bc
+     - clock tree stage twice from one ``3_3_place.odb``, 8 threads each,
+       before and after the fix
+     - -136.5 after the tree
+     - -38.9 after the tree
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ``repeat.rst``: before the fix 9 of 18 macro clock leaves differed;
+       after it the two ``4_cts.odb`` are byte-identical
+   * - repeat-grt
+     - 224e3bc
+     - global route stage twice from one ``4_cts.odb``, 8 threads, with and
+       without address randomization
+     - -9.4
+     - -0.105
+     - n/a
+     - 0
+     - n/a
+     - n/a
+     - ``repeat.rst``: same DEF and route guides within each pair; the
+       pairs differ from each other
+   * - cts-plan
+     - 224e3bc
+     - clock tree stage without latency balancing, gates moved up the tree
+     - -185.2 and -117.7 after the tree
+     - -123.4 and -76.5 after the tree
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ``cts_plan.rst``: worse than the balanced tree, not adopted
+   * - place-lane
+     - 6eed8cd
+     - ``make place`` with the lane pad-region change, 6 threads
+     - +0.4
+     - 0
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 333 SLVT cells against 1,614 (b6a94e0); the 50 worst endpoints named
+       the audio filter and NCO cones (17 of 26 cells SLVT)
+   * - run A, run B
+     - cf70e42
+     - ``make signoff`` from two clean checkouts side by side, 8 threads;
+       B stopped after its GDS
+     - +16.1 (sign-off, SS)
+     - 0
+     - +5.1 (FF)
+     - 0
+     - 0
+     - 16,726
+     - ``repeat.rst``, ``release.rst``: identical files at every stage;
+       ``--record`` sign-off of A SIGNOFF PASS, 28 passed; SLVT 2.86%

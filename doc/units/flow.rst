@@ -313,7 +313,9 @@ their net, so that the tree builder does not give them a tree of their own.
 Once the tree is built, each macro gets a ``BUFx16f`` of its own, placed
 outside its pin edge level with its first clock pin, centred on the nearest
 M5 ground strap of the core grid, and fed from the parent net of the leaf
-that clocks most of its wrapper's flops. Two buffers that share a strap
+that clocks most of its wrapper's flops. Leaves with equal counts go to the
+one whose buffer stands nearest the clock pins, so that every run picks the
+same leaf. Two buffers that share a strap
 stand two rows apart. The macro is then
 clocked at the leaf level of its collar over a wire of a few microns. A
 macro clock pin loads 25 fF, more than a whole leaf of flops, so the buffer
@@ -324,10 +326,11 @@ The tree uses LVT buffers (``BUFx12`` at the root, ``BUFx4`` to ``BUFx12``
 below), with clock wires estimated on M5 instead of the platform's average
 clock wire, and without non-default rules. Then the SDC is read again with
 ``clock_tree_built`` set, so that the port budgets count from the mean clock
-arrival, setup is repaired at the slow corner with a margin of 23 ps and hold at
+arrival, setup is repaired at the slow corner with a margin of 33 ps and hold at
 both corners with 15 ps, and the cells are legalized again. Setup's margin
 is the 99th percentile of the gap between the global-route view and
-sign-off's (runs/correlation.rst). Hold keeps more than its 6 ps gap,
+sign-off's (runs/correlation.rst) and the block's own 10 ps
+(runs/margins.rst). Hold keeps more than its 6 ps gap,
 because a top level's flat timing can read hold inside the block a few ps
 worse than the block alone. Hold repair may use the
 ``HB1xp67`` to ``HB4xp67`` delay cells, which are otherwise kept out of the
@@ -369,8 +372,9 @@ The ECO stage (``flow/eco.tcl``, ``make eco``) runs between fill and the
 final stage on every build. It reads ``5_3_fill.odb``, extracts it with the
 flow's own extraction, which gives the same SPEF as sign-off's, and reads the
 SDC again on those wires. It then takes the fillers out, repairs slew and
-load, setup at the slow corner to a 5 ps margin and hold at both corners to
-2 ps, legalizes only the new and resized cells, and routes again every net on
+load, setup at the slow corner to a 15 ps margin and hold at both corners to
+7 ps (the block's own 10 and 5 ps, and what the new routes can change),
+legalizes only the new and resized cells, and routes again every net on
 a changed cell. It also routes again every net whose kept wire ends on a
 gcell line over one of its own pins, or touches a pin in two gcells. The
 detailed router gives such a pin to a worker that holds none of its access
