@@ -215,3 +215,16 @@ the slow and fast corners, and xcheck::
 
 This is not the release run. That is a clean ``make signoff`` of the commit
 that carries the renewed record, which has not run.
+
+Release bars on run A
+~~~~~~~~~~~~~~~~~~~~~
+
+Run A's checkout was brought to commit 69de9da, which carries the renewed
+record and changes no stage input, and ``signoff run signoff/dptun_rx.toml
+-j 8 --release --out build/signoff/release`` judged its databases::
+
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS dptun_rx: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+CI (``.ci/run`` in a clean clone with an empty ``HOME``) passed at 69de9da,
+7 steps in about 17 minutes.

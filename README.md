@@ -108,6 +108,7 @@ Not yet released. What stands:
 | Whole sign-off of run A's final database, `--record` | SIGNOFF PASS, 28 passed; setup +16.1 ps SS, hold +5.1 ps FF | run A (`runs/release.rst`) |
 | The sign-off of run A's `make signoff`, started after the record was renewed in its checkout, then the own checks | SIGNOFF PASS, 29 passed (record within 2%); own checks 7 passed, 0 failed | run A (`runs/release.rst`) |
 | Clean `make signoff` of the release commit, which holds the renewed record | not run | |
+| `signoff run --release` on run A's database in a checkout of 69de9da (stages from cf70e42, equal in content) | SIGNOFF PASS, 29 passed, record 19 of 19 | run A (`runs/release.rst`) |
 | `signoff run --release` on the release run | not run | |
 
 Release 1.0.1 is made when a clean `make signoff` of the commit that holds
