@@ -43,8 +43,10 @@ Release 1.0.1 works on that:
   +5.1 ps.
 - `make signoff` runs every own check even when the sign-off fails, and the
   flow's stages no longer race under `make -j`.
-- The clock insertion delay of clk_core was analysed and is unchanged: three
-  trials without the tree builder's latency balancing were worse
+- The clock insertion delay of clk_core was analysed and is unchanged.
+  Without the tree builder's latency balancing the gated registers arrived
+  87 ps after the free ones, and two trials that moved the clock gates up the
+  tree were worse after the tree than the balanced tree
   (`runs/cts_plan.rst`). That item is open.
 
 The whole sign-off of run A's final database with `--record` gave SIGNOFF
