@@ -269,6 +269,7 @@ module dptun_rx_tb;
     `include "dptun_rx_traffic.svh"
     `include "dptun_rx_check.svh"
     `include "dptun_rx_tests.svh"
+    `include "dptun_rx_cut_latency.svh"
 
     task run();
       errors = 0;

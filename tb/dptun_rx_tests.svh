@@ -562,6 +562,8 @@
       error($sformatf("truncated SDPs: model counts %0d fragment errors and %0d truncations, %0d sent", model.egress.frag_err,
                       lane_sum(3), LANES * (DESC_DEPTH + 2)));
     end
+
+    cut_latency();
     wait_audio_drain(6000);
   endtask
 
