@@ -276,9 +276,16 @@ and new RTL of their own. Those benches are not part of the project.
        first 16 bytes. The 16-cycle latency rule does not say that it excludes
        a packet behind a truncated one.
      - minor
-     - Open in the specification. The 16 words of the cut packet leave
-       first, so no design can meet the rule as written in this case.
-     - None.
+     - Not changed in 1.0.1. The 16 words of the cut packet leave first, so
+       no design can meet the 16-cycle rule in this case. The interface
+       specification (Stream egress) now bounds a packet behind pad words
+       from the cycle in which the last pad word ahead of it is written.
+     - ``test=shapes`` (seeds 1 and 2), phase ``latency behind cut packets``.
+       It cuts 252-byte packets after 0, 1, 2, 5 and 10 payload words, by
+       eop, sop and gap, puts 4- to 252-byte packets right behind them and
+       checks each against the bound. The case above reads 24 cycles with the
+       64-byte sop in the cycle after the eop, and 23 with one idle cycle
+       between.
    * - P3 to P12
      - Capacity (never a third region, the register never meets two full
        slots), ``wr_ptr`` during the register cycle, a region found as

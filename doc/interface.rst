@@ -285,6 +285,25 @@ Latency: for a packet delivered in order with ``strm_ready`` high, the first
 word leaves at most 16 cycles after the lane word that completes its first 16
 payload bytes.
 
+A packet behind a truncated packet on the same lane can wait longer, because
+the lane delivers its packets in order and the truncated packet's pad words
+are written first. The pad words are the 16-byte words of the declared length
+that hold none of the received bytes (15 for a 252-byte packet cut after one
+payload word). The lane makes one memory write per cycle. A data word is
+written in the cycle after the lane word that fills it or ends its packet, or
+after its packet is closed early. Pad words take the other cycles, in the
+order in which their packets were closed, from the third cycle after the
+close. A valid gap closes a packet GAP_LIMIT + 1 cycles after its last word.
+
+The first word of a packet behind pad words leaves at most 16 cycles after the
+lane word that completes its first 16 payload bytes, or 9 + n cycles after the
+last pad word ahead of it is written, whichever is later, while no other
+lane's packet leaves in between. Here n is the number of stream words of the
+packets between the truncated packet and this one, which leave before it. For
+example, a 64-byte packet whose sop follows the eop of a 252-byte packet cut
+after one payload word leaves 24 cycles after the lane word that completes its
+first 16 bytes.
+
 SDP egress
 ----------
 
