@@ -13,9 +13,12 @@ export TMPDIR := /tmp
 
 all: place
 
-# checks that CI runs on every landing
+# checks that CI runs on every landing, for release 1.0 and for the 1.1 ECO
 test:
-	signoff run $(CONFIG) -j $(JOBS) --only lock,design,bench,coverage,mutants --out build/signoff/test
+	status=0; \
+	signoff run $(CONFIG) -j $(JOBS) --only lock,design,bench,coverage,mutants --out build/signoff/test || status=1; \
+	$(MAKE) eco-test || status=1; \
+	exit $$status
 
 # reorder protocol models, outside CI
 model:
@@ -30,6 +33,7 @@ xcheck:
 	bash scripts/xcheck.sh
 
 include flow/flow.mk
+include eco/ahb_error/eco.mk
 
 # CI stops after global placement and scan stitching, and judges that database
 CI_DB := $(FLOW_BUILD)/3_1_scan.odb
@@ -47,12 +51,19 @@ check-floorplan: $(CI_DB)
 check-slvt: $(CI_DB)
 	CHECK_DB=$(CI_DB) openroad -no_init -exit scripts/check_slvt.tcl
 
-# every stage from a clean checkout, then the sign-off and the own checks;
-# the own checks run even when the sign-off fails, and make fails at the end
-signoff: final handoff
+# release 1.1 views, from the ECO database
+.PHONY: handoff
+handoff: eco-handoff
+
+# Every stage of 1.0 and of the ECO from a clean checkout, then both
+# sign-offs and both sets of own checks. Each runs even when an earlier one
+# fails, and make fails at the end.
+signoff: final handoff-1.0 eco-final handoff
 	status=0; \
 	signoff run $(CONFIG) -j $(JOBS) --out build/signoff/dptun_rx || status=1; \
 	bash scripts/own_checks.sh $(FLOW_BUILD) || status=1; \
+	signoff run $(ECO_CONFIG) -j $(JOBS) --out $(ECO_SIGNOFF_OUT) || status=1; \
+	bash scripts/own_checks.sh $(ECO_BUILD) $(ECO_SRC)/rtl || status=1; \
 	exit $$status
 
 # layout picture for the README

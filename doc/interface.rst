@@ -130,7 +130,8 @@ North edge:
    * - ``hreadyout``, ``hrdata``, ``hresp``
      - out
      - 1, 32, 1
-     - AHB-Lite slave outputs. ``hresp`` is always OKAY (0).
+     - AHB-Lite slave outputs. ``hresp`` is always OKAY (0) in release
+       1.0 and signals ERROR from release 1.1 (see Registers).
    * - ``clk_core``, ``rst_core_n``, ``hclk``, ``hresetn``
      - in
      - 1
@@ -363,12 +364,15 @@ next core reset. AUDs_FREQ reads the current word.
 Registers
 ---------
 
-The AHB-Lite slave answers word accesses (``hsize`` = 2) at the offsets
-below. Other sizes and unmapped offsets read 0 and ignore writes, with OKAY.
-IDLE and BUSY transfers get a zero-wait OKAY. Reads return the addressed
-register in the data phase with no wait state, except in one case: when a
-read's address phase coincides with the data phase of a write to the same
-register, the slave inserts one wait state and returns the written value.
+The AHB-Lite slave answers aligned word accesses (``hsize`` = 2,
+``haddr[1:0]`` = 0) at the offsets below. In release 1.0 other sizes,
+unaligned and unmapped offsets read 0 and ignore writes, with OKAY, and so do
+writes to read-only registers. Release 1.1 answers these with ERROR, as
+described under Error response below. IDLE and BUSY transfers get a zero-wait
+OKAY. Reads return the addressed register in the data phase with no wait
+state, except in one case: when a read's address phase coincides with the
+data phase of a write to the same register, the slave inserts one wait state
+and returns the written value.
 
 .. list-table::
    :header-rows: 1
@@ -487,6 +491,66 @@ either reset, and the core applies it as one. The counters and status
 registers are kept in the core and read through a snapshot that is never
 older than 64 ``hclk`` cycles, and always whole. Counters wrap and clear on
 ``rst_core_n``.
+
+Error response
+~~~~~~~~~~~~~~
+
+From release 1.1 the slave gives the two-cycle ERROR response to a NONSEQ or
+SEQ transfer that has ``hsize`` other than 2, an unaligned address, an offset
+outside the register map (0x0C0 and above), or that writes a read-only
+register (ID, CFG_STATUS, BIST_STATUS, BIST_RESULT and every counter and
+status register from 0x038 on). In the first data-phase cycle ``hreadyout``
+is low and ``hresp`` high, and in the second both are high. An erroring write
+changes nothing and starts no image transfer. An erroring read returns 0 in
+both cycles, and an erroring write leaves ``hrdata`` at its last read value.
+The next address phase is sampled in the second cycle, so you can cancel the
+transfer that follows an ERROR by driving IDLE there. A read of the
+write-only BIST_CTRL is not an error in either release.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 30 36
+
+   * - Case
+     - Release 1.0
+     - Release 1.1
+   * - Byte or halfword access, unaligned word, offset 0x0C0 to 0xFFF
+     - OKAY with no wait state. A read returns 0, a write is ignored.
+     - ERROR. A read returns 0, a write is ignored.
+   * - Word write to a read-only register
+     - OKAY with no wait state, ignored.
+     - ERROR, ignored.
+   * - Word read of BIST_CTRL
+     - OKAY, returns 0.
+     - OKAY, returns 0.
+   * - Erroring transfer in the first ``hclk`` cycle after ``hresetn`` rises
+     - OKAY, as any transfer there.
+     - ERROR in the next two cycles. The slave decodes that first address
+       phase like any other.
+   * - Next transfer cancelled to IDLE in the second ERROR cycle
+     - Not applicable.
+     - Zero-wait OKAY for the IDLE. The cancelled transfer has no effect.
+   * - Next transfer kept
+     - Not applicable.
+     - Decoded in the second ERROR cycle like any transfer. A legal read
+       returns its register in the cycle after, a legal write lands, and
+       another erroring transfer gets its own ERROR.
+   * - Back-to-back erroring transfers
+     - OKAY each, no wait state.
+     - ``hresp`` stays high and ``hreadyout`` goes low and high once for
+       each transfer.
+   * - Erroring read of a register whose write is in its data phase
+     - OKAY with no wait state, returns 0.
+     - ERROR with no extra wait state. The write lands.
+   * - Erroring transfer held while the read-after-write wait state is
+       inserted
+     - Not applicable.
+     - The wait state comes first and the read returns the written value.
+       The held transfer gets ERROR when ``hready`` rises.
+   * - ``hresetn`` asserted in an ERROR response
+     - Not applicable.
+     - The edge that samples ``hresetn`` low returns ``hreadyout`` to 1 and
+       ``hresp`` to OKAY.
 
 BIST_RESULT bit order:
 

@@ -9,7 +9,7 @@ OPENROAD ?= openroad
 YOSYS ?= yosys
 KLAYOUT ?= klayout
 SIGNOFF_OUT ?= build/signoff/dptun_rx
-HANDOFF ?= build/handoff
+HANDOFF ?= build/handoff_1_0
 export FLOW_BUILD FLOW_RTL FLOW_REORDER_DEPTH FLOW_THREADS
 export TMPDIR ?= /tmp
 
@@ -18,7 +18,7 @@ FLOW_SDC := constraints/common.sdc constraints/flow.sdc
 MODE_SDC := constraints/func.sdc constraints/bist.sdc constraints/shift.sdc
 RUN_OPENROAD = $(OPENROAD) -no_init -threads $(FLOW_THREADS) -exit
 
-.PHONY: synth floorplan global_place place cts route final gds eco handoff
+.PHONY: synth floorplan global_place place cts route final gds eco handoff-1.0
 .PHONY: flow_report flow_check cts_report route_report final_report FORCE
 
 synth: $(FLOW_BUILD)/1_synth.v
@@ -135,8 +135,8 @@ flow_check: $(FLOW_BUILD)/3_3_place.odb
 	CHECK_DB=$(FLOW_BUILD)/3_3_place.odb CHECK_SCAN_CHAINS=$(FLOW_BUILD)/scan_chains.txt \
 	    $(OPENROAD) -no_init -exit scripts/check_scan.tcl
 
-# views for the integration of the block
-handoff: $(FLOW_BUILD)/6_final.odb $(FLOW_BUILD)/6_final.gds
+# views of release 1.0 for the integration of the block
+handoff-1.0: $(FLOW_BUILD)/6_final.odb $(FLOW_BUILD)/6_final.gds
 	@mkdir -p $(HANDOFF) $(FLOW_BUILD)/logs
 	@set -o pipefail; HANDOFF=$(HANDOFF) bash flow/handoff.sh 2>&1 | tee $(FLOW_BUILD)/logs/handoff.log
 

@@ -1,13 +1,14 @@
 #!/bin/bash
 # Own checks on the final database
 #
-# Usage: own_checks.sh [flow folder]
+# Usage: own_checks.sh [flow folder] [RTL folder]
 # Runs every check even when an earlier one fails, and exits 1 at the end if
 # any failed.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
 flow=${1:-build/flow}
+rtl=${2:-rtl}
 database=$flow/6_final.odb
 chains=$flow/scan_chains.txt
 passed=()
@@ -38,7 +39,7 @@ check scan_sim env SCAN_DB="$database" SCAN_CHAINS="$chains" bash scripts/scan_s
 for corner in slow fast; do
     check "clock_report $corner" env CHECK_DB="$database" CHECK_CORNER=$corner openroad -no_init -exit scripts/clock_report.tcl
 done
-check xcheck bash scripts/xcheck.sh
+check xcheck bash scripts/xcheck.sh "$rtl"
 
 echo "own checks: ${#passed[@]} passed, ${#failed[@]} failed${failed:+: ${failed[*]}}"
 [ ${#failed[@]} -eq 0 ]

@@ -40,7 +40,7 @@ hwdata                32    in     AHB-Lite
 hready                1     in     AHB-Lite bus ready
 hreadyout             1     out    AHB-Lite, from a flop
 hrdata                32    out    AHB-Lite, from a flop
-hresp                 1     out    AHB-Lite, always OKAY (0)
+hresp                 1     out    AHB-Lite, OKAY (0) in 1.0; from a flop in 1.1
 clk_core              1     in     core clock
 core_rst              1     in     core reset, synchronous use
 hrst_in_core          1     in     ``hresetn`` synchronized to clk_core (active high)
@@ -114,8 +114,9 @@ Register map
 
 Offsets are ``haddr[11:0]``. Only aligned word accesses (``hsize`` = 2,
 ``haddr[1:0]`` = 0) reach a register. Any other size, an unaligned address
-and every unmapped offset read 0 and ignore writes, always with OKAY. Writes
-to read-only registers are ignored.
+and every unmapped offset read 0 and ignore writes. Writes to read-only
+registers are ignored. Release 1.0 answers all of these with OKAY. Release
+1.1 answers them with ERROR, as the interface specification states.
 
 ================= ====== ==== ============ ===================================================
 Register          Offset Type Reset        Fields
@@ -168,6 +169,13 @@ the edge that ends it. A read therefore returns its data in the next cycle
 with no wait state, and IDLE and BUSY transfers get a zero-wait OKAY.
 Configuration writes take ``hwdata`` at the end of their data phase, which
 never has a wait state.
+
+In release 1.1 the same decode also flags an access that no register takes
+(``bad_access``). It clears ``hreadyout_q`` for the first ERROR cycle and
+sets ``hresp_q``, which holds for the second cycle while ``hreadyout_q`` is
+low. A legal access never sets ``bad_access``, and an erroring one never sets
+``write_q``, so an ERROR and the read-after-write wait state never meet in
+one cycle.
 
 A read has one wait state when its address phase overlaps the data phase of
 a write to the same configuration register (0x004 to 0x02C). The read data

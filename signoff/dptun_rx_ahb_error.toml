@@ -1,0 +1,221 @@
+# dptun_rx release 1.1 sign-off configuration: the AHB ERROR response, an ECO on the 1.0 database
+include = "signoff/dptun_rx.limits.toml"
+design = "build/eco/ahb_error/src/design.json"
+patience = 4
+
+# ECO folder, so that a trial database can be judged with -D flow=FOLDER
+[vars]
+flow = "build/eco/ahb_error/flow"
+
+# the resynthesized patched RTL and the ECO database
+[files]
+synth = "$flow/1_synth.v"
+odb = "$flow/6_final.odb"
+gds = "$flow/6_final.gds"
+
+# The ECO starts from the 1.0 final database, and every 1.0 cell keeps its
+# place, its pins and its clock.
+[frozen]
+start = "build/flow/6_final.odb"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+except = ["_142731__394", "u_regs.slave.hresp_q$_SDFF_PN0_"]
+reason = "the tie cell that held hresp at OKAY is removed, and the new hresp register joins the hclk tree on the leaf of hreadyout_q"
+
+# Size of the change, set from the patch: one flop, a decode cone of about 40
+# cells with repair buffers, and the tie removed. The nets rerouted are those
+# on the new cells (about 70) and those that touch a pin on a gcell line,
+# which the ECO reroutes so that detailed routing finds every pin (173 on a
+# trial of the cone on the 1.0 database).
+[[goal]]
+figure = "cells_added"
+max = 60
+
+[[goal]]
+figure = "cells_removed"
+max = 4
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 300
+
+# macros: kit views, project models with the LEF pins
+[[macro]]
+name = "fakeram_256x128"
+model = ["tests/models/fakeram_256x128.v"]
+
+[[macro]]
+name = "fakeram7_128x64"
+model = ["tests/models/fakeram7_128x64.v"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["tests/models/fakeregfile_128x64.v"]
+
+# Mutants are drawn in the changed slave alone. Every other module is the
+# released one, whose mutants the 1.0 configuration draws.
+[[mutants.keep]]
+module = "ahb_regs"
+reason = "unchanged since release 1.0, judged by the 1.0 configuration's mutants"
+
+[[mutants.keep]]
+module = "audio_*"
+reason = "unchanged since release 1.0, judged by the 1.0 configuration's mutants"
+
+[[mutants.keep]]
+module = "c*"
+reason = "unchanged since release 1.0, judged by the 1.0 configuration's mutants"
+
+[[mutants.keep]]
+module = "d*"
+reason = "unchanged since release 1.0, judged by the 1.0 configuration's mutants"
+
+[[mutants.keep]]
+module = "l*"
+reason = "unchanged since release 1.0, judged by the 1.0 configuration's mutants"
+
+[[mutants.keep]]
+module = "m*"
+reason = "unchanged since release 1.0, judged by the 1.0 configuration's mutants"
+
+[[mutants.keep]]
+module = "r*"
+reason = "unchanged since release 1.0, judged by the 1.0 configuration's mutants"
+
+[[mutants.keep]]
+module = "s*"
+reason = "unchanged since release 1.0, judged by the 1.0 configuration's mutants"
+
+# modes
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "bist"
+sdc = ["constraints/bist.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+# outline fixed at RTL freeze: core 182.736 x 274.320 um, die 187.056 x 278.640 um
+[[goal]]
+figure = "core_area_um2"
+min = 50127.6
+max = 50128.7
+
+[[goal]]
+figure = "die_area_um2"
+min = 52120.8
+max = 52121.8
+
+# fabric driver and load on every port, as in the SDC
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 3.5
+
+# scan and BIST status ports, half the period
+[[timing.port]]
+name = ["scan_in*", "scan_out*", "mbist_done", "mbist_fail"]
+modes = ["func", "bist"]
+input_ns = [0.0, 0.4]
+output_ns = [0.0, 0.4]
+
+# shift mode keeps the functional port budgets at the 10 ns tester period
+[[timing.port]]
+name = ["lane0_*", "lane1_*", "lane2_*"]
+modes = ["shift"]
+input_ns = [0.0, 0.36]
+
+[[timing.port]]
+name = ["strm_*"]
+modes = ["shift"]
+input_ns = [0.0, 0.32]
+output_ns = [0.0, 0.32]
+
+[[timing.port]]
+name = ["aud0_*", "aud1_*", "aud2_*", "aud3_*"]
+modes = ["shift"]
+input_ns = [0.0, 0.40]
+output_ns = [0.0, 0.40]
+
+[[timing.port]]
+name = ["sdp_*"]
+modes = ["shift"]
+input_ns = [0.0, 0.44]
+output_ns = [0.0, 0.44]
+
+[[timing.port]]
+name = ["hresetn", "hsel", "haddr*", "htrans*", "hwrite", "hsize*", "hburst*", "hprot*", "hwdata*", "hready", "hreadyout", "hrdata*", "hresp"]
+modes = ["shift"]
+input_ns = [0.0, 1.0]
+output_ns = [0.0, 1.0]
+
+[[timing.port]]
+name = ["scan_in*", "scan_out*", "mbist_done", "mbist_fail"]
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+
+# scan is stitched after placement
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after floorplan and the 16 chains are stitched after placement"
+
+# lockup latches between the hclk and clk_core parts of a scan chain
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "a DLLx1 lockup latch holds the scan data for half a cycle where a chain passes from one clock domain to the other"
+
+# AHB-Lite pins that a register slave does not need (doc/interface.rst, AHB port)
+[[allow]]
+what = "unread_input"
+names = ["hburst*", "hprot*", "htrans[0]"]
+reason = "the register slave takes every burst beat as a single transfer and checks no protection; htrans[1] alone tells NONSEQ and SEQ from IDLE and BUSY, which get an OKAY without effect"
+
+# clock-domain crossings and asynchronous inputs
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n"]
+to = ["u_core_rst_sync.stage", "u_crst_hclk_sync.stage"]
+reason = "the core reset asserts asynchronously and is released through a two-flop synchronizer in each clock domain"
+
+[[crossing]]
+scheme = "reset"
+from = ["hresetn"]
+to = ["u_hrst_core_sync.stage"]
+reason = "the register bank's reset reaches the core only through a two-flop release synchronizer on clk_core"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["mbist_start"]
+to = ["u_mbist.pin_sync.meta"]
+reason = "the BIST start pin is asynchronous; a two-flop synchronizer on clk_core takes it, and the controller acts on its rising edge"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.image_link.req_q", "u_regs.image_link.ack_q", "u_regs.status_link.req_q", "u_regs.status_link.ack_q", "u_regs.slave.bist_toggle_q"]
+reason = "request and acknowledge levels of the two four-phase handshakes, and the BIST start toggle, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.image_link.hold_q", "u_regs.image_link.hold_rx_en_q"]
+to = ["u_regs.image_link.image_q", "u_regs.image_link.rx_en_q"]
+reason = "the configuration image is held on hclk while the request is out and captured on clk_core only under the clock gate and enable that the synchronized request opens"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.status_link.snap_q"]
+to = ["u_regs.status_link.copy_q"]
+reason = "the status snapshot is held on clk_core while the request is out and copied on hclk only under the clock gate that the synchronized request opens"
+
+[power]
+mode = "func"
