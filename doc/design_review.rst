@@ -301,8 +301,9 @@ and new RTL of their own. Those benches are not part of the project.
    * - P13
      - The size table of the reorder unit omits the 17 new flops per lane.
      - minor
-     - Update the table from the next synthesis.
-     - None.
+     - The reorder unit description gives the registers and clock gates
+       per lane and of the merge from the release run's synthesis (run R).
+     - None (document).
    * - A1, A2, A4 to A11
      - Four streams' timestamps back to back (every update served, the last
        word 226 cycles after the last timestamp), a FREQ_INIT write near an
@@ -329,3 +330,126 @@ and new RTL of their own. Those benches are not part of the project.
      - Not changed. Software cannot time a register write to the cycle. The
        audio unit description should state the window.
      - None. Found by reading the RTL, not run.
+
+Review of the 1.1 ERROR response
+--------------------------------
+
+Before the 1.1 patch was written, its plan for the AHB slave was reviewed in
+the same way by a reviewer new to it, against the change request, the
+interface specification and the 1.0 slave. The reviewer applied the plan to
+a copy of the 1.0 RTL and ran a directed bench of their own (524 cycles, no
+mismatch on the planned RTL, 338 on the 1.0 RTL), compared the planned decode
+with the request over every address, size and direction, ran the 1.0
+register unit bench against the planned RTL and timed the hreadyout path on
+the 1.0 placement. Those benches are not part of the project. The top-level
+bench failures (E14), the timing after routing and the scan and sign-off
+items were reasoned, not run. The "Covered by" column names the phases of
+the 1.1 bench (``eco/ahb_error/tb.patch``) and of the 1.1 register unit bench
+(``eco/ahb_error/unit.patch``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 27 27
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1 to E3, E5
+     - ERROR on the first transfer after ``hresetn``; an ERROR whose next
+       transfer the master keeps (a legal read, a legal write, another
+       erroring transfer) or cancels to IDLE; back-to-back ERRORs. The next
+       address phase is sampled in the second ERROR cycle, where ``hready``
+       is high.
+     - none
+     - None needed.
+     - ``test=resets``, phases ``ERROR first after hresetn, next kept`` and
+       ``next cancelled``; ``test=ahb``,
+       phases ``ERROR and the transfer behind it`` and ``random transfers
+       with ERROR``; ``regs_tb``.
+   * - E4
+     - ERROR around the read-after-write wait state: an erroring read right
+       after a write to its register, an erroring transfer held through the
+       wait state, a sub-word write between a word write and its read. An
+       ERROR and the wait state never meet, because no erroring transfer
+       sets ``write_q``.
+     - none
+     - None needed.
+     - ``test=ahb``, phase ``ERROR beside the read-after-write wait state``;
+       ``regs_tb``, phase ``ERROR beside writes and the read-after-write
+       wait state``.
+   * - E6 to E9
+     - Reads and writes of BIST_CTRL, writes to every read-only register,
+       every size, unaligned words, offsets 0x0C0 to 0xFFF, IDLE, BUSY and
+       ``hsel`` low with any address.
+     - none
+     - None needed. An unaligned word is treated as outside the map, which
+       the interface specification now states.
+     - ``test=ahb``, phases ``ERROR at unmapped offsets``, ``ERROR at
+       unaligned offsets and other sizes``, ``ERROR on writes to read-only
+       registers`` and ``OKAY for BIST_CTRL reads, IDLE, BUSY and hsel
+       low``.
+   * - E10, E11
+     - Another slave holds ``hready`` low under an erroring address phase;
+       ``hresetn`` asserted in either ERROR cycle.
+     - none
+     - None needed.
+     - ``regs_tb``, phase ``hresetn alone`` (first ERROR cycle only). No
+       test holds ``hready`` low from another slave, and none asserts
+       ``hresetn`` in the second ERROR cycle.
+   * - E12
+     - ``hrdata`` is 0 in both cycles of an erroring read, and an erroring
+       write leaves it at the last read value, as in 1.0.
+     - none
+     - The interface specification says so.
+     - The bench's bus monitor checks the read data; ``regs_tb`` checks
+       both.
+   * - E13
+     - Every legal access keeps its 1.0 cycle behaviour.
+     - none
+     - None needed.
+     - The 1.0 phases of ``test=ahb`` and ``regs_tb``, unchanged.
+   * - E14
+     - The 1.0 benches fail on the 1.1 RTL, because they expect OKAY for
+       the accesses that now give ERROR (``regs_tb`` failed 45 checks).
+     - minor
+     - The 1.1 patches change both benches. The 1.0 benches stay with the
+       1.0 RTL.
+     - ``make eco-unit`` and ``make eco-test``.
+   * - E15
+     - The documents still said that ``hresp`` is always OKAY.
+     - minor
+     - The interface specification, the register unit description and the
+       integration guide give both releases.
+     - None (documents).
+   * - E16
+     - The 1.0 sign-off configuration allows ``hresp`` as a constant
+       output, and the 1.0 timing views have no ``hresp`` arc.
+     - minor
+     - The allowance stays only in the 1.0 configuration, and ``make
+       handoff`` writes the 1.1 views from the ECO database.
+     - The ECO configuration's sign-off.
+   * - E17
+     - Stitching ``hresp_q`` into the nearest chain could put an hclk flop
+       into a chain of clk_core flops, which would need lockups.
+     - minor
+     - The ECO stitches a new flop after the nearest flop of its own clock
+       domain, which lies in chain 15.
+     - ``check_scan`` and ``scan_sim`` on the ECO database.
+   * - E18
+     - The decode can reuse the nets that already drive ``write_q``,
+       ``bist_write_q`` and the ``read_index_q`` enable, with about four
+       cells in place of the planned 20 to 30.
+     - minor
+     - Not taken. The ECO copies the cone of the resynthesized RTL, which
+       the equivalence check proves against that netlist. It added 37 cone
+       cells and one flop.
+     - The ECO configuration's equivalence.
+   * - E19
+     - ``hresp`` timing: the block has 1.425 ns of the 2.5 ns ``hclk``
+       period for an output, and the matching ``hreadyout`` path had
+       +1,299 ps at placement.
+     - none
+     - None needed.
+     - The ECO configuration's sign-off.

@@ -113,6 +113,29 @@ Both runs read the same timing at every report, for example after the tree
 (WNS -185.3 ps, TNS -27.6 ns), after global route (+17.9 ps) and in the final
 report (setup +16.1 ps at SS, hold +5.1 ps at FF, func mode).
 
+The release run
+---------------
+
+Run R, the release run of 1.0.1, was a clean ``make signoff`` of commit
+b832bcc at the Makefile's defaults, started first thing in a new session with
+``build/`` a link to a new, empty folder. Its stage outputs were compared with
+run A's (commit cf70e42, whose stage inputs are equal in content) with
+``cmp``. Every database, the synthesized and final netlists, the final DEF
+and the scan chain description are byte-identical::
+
+    1_synth.v same            4_cts.odb same          5_4_eco.odb same
+    2_1_floorplan.odb same    5_1_grt.odb same        6_final.odb same
+    2_5_scan.odb same         5_2_route.odb same      6_final.v same
+    3_1_scan.odb same         5_3_fill.odb same       6_final.def same
+    3_3_place.odb same                                scan_chains.txt same
+
+The ECO round's extraction ``5_3_fill.spef`` differs only in its ``*DATE``
+line. The stage times were within 15% of run A's (detailed route 1,806 s
+against 2,010 s). The whole sign-off of run R gave the same figures as run
+A's in all 112 but one, the RTL simulation time (4.944 s against 4.948 s).
+So a clean run in a new session repeats run A. Whether this session ran on
+the same machine as run A was not established.
+
 Thread count
 ------------
 

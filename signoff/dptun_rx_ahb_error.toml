@@ -55,38 +55,75 @@ model = ["tests/models/fakeram7_128x64.v"]
 name = "fakeregfile_128x64"
 model = ["tests/models/fakeregfile_128x64.v"]
 
-# Mutants are drawn in the changed slave alone. Every other module is the
+# Mutants are drawn in the changed slave and in the two modules above it. A
+# kept module keeps the modules inside it too. Every other module is the
 # released one, whose mutants the 1.0 configuration draws.
 [[mutants.keep]]
-module = "ahb_regs"
+module = "audio_unit"
 reason = "unchanged since release 1.0, judged by the 1.0 configuration's mutants"
 
 [[mutants.keep]]
-module = "audio_*"
+module = "cfg_sync"
 reason = "unchanged since release 1.0, judged by the 1.0 configuration's mutants"
 
 [[mutants.keep]]
-module = "c*"
+module = "clk_gate"
 reason = "unchanged since release 1.0, judged by the 1.0 configuration's mutants"
 
 [[mutants.keep]]
-module = "d*"
+module = "core_counters"
 reason = "unchanged since release 1.0, judged by the 1.0 configuration's mutants"
 
 [[mutants.keep]]
-module = "l*"
+module = "lane_ingress"
 reason = "unchanged since release 1.0, judged by the 1.0 configuration's mutants"
 
 [[mutants.keep]]
-module = "m*"
+module = "mbist_ctrl"
 reason = "unchanged since release 1.0, judged by the 1.0 configuration's mutants"
 
 [[mutants.keep]]
-module = "r*"
+module = "mbist_pipe"
 reason = "unchanged since release 1.0, judged by the 1.0 configuration's mutants"
 
 [[mutants.keep]]
-module = "s*"
+module = "reg_slice"
+reason = "unchanged since release 1.0, judged by the 1.0 configuration's mutants"
+
+[[mutants.keep]]
+module = "reorder_merge"
+reason = "unchanged since release 1.0, judged by the 1.0 configuration's mutants"
+
+[[mutants.keep]]
+module = "reset_sync"
+reason = "unchanged since release 1.0, judged by the 1.0 configuration's mutants"
+
+[[mutants.keep]]
+module = "sdp_reassembly"
+reason = "unchanged since release 1.0, judged by the 1.0 configuration's mutants"
+
+[[mutants.keep]]
+module = "sram_rf128x64"
+reason = "unchanged since release 1.0, judged by the 1.0 configuration's mutants"
+
+[[mutants.keep]]
+module = "sram_sp128x64"
+reason = "unchanged since release 1.0, judged by the 1.0 configuration's mutants"
+
+[[mutants.keep]]
+module = "sram_sp256x128"
+reason = "unchanged since release 1.0, judged by the 1.0 configuration's mutants"
+
+[[mutants.keep]]
+module = "status_sync"
+reason = "unchanged since release 1.0, judged by the 1.0 configuration's mutants"
+
+[[mutants.keep]]
+module = "strip_align"
+reason = "unchanged since release 1.0, judged by the 1.0 configuration's mutants"
+
+[[mutants.keep]]
+module = "sync_2ff"
 reason = "unchanged since release 1.0, judged by the 1.0 configuration's mutants"
 
 # modes

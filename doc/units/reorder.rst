@@ -295,6 +295,13 @@ reorder_merge                       4013    1141      5
 three lanes and the merge           16852   5284      125
 =================================== ======= ========= =====================
 
+In the block (REORDER_DEPTH 8, so DESC_DEPTH 32), the release 1.0.1 run's flat
+synthesis (run R, commit b832bcc) gives each lane 1,214 registers and 32 clock
+gates, and the merge 1,141 registers and 5 clock gates, counted by instance
+name. Each lane's registers include the 17 flops of the pad-region register
+added in 1.0.1. The flat netlist does not attribute its logic cells to units,
+so the cell counts above are from the unit synthesis before 1.0.1.
+
 The three lanes and the merge were also placed alone, repaired and timed at
 the slow corner, with ideal clocks and placement parasitics. In that trial,
 setup met 800 ps after repair. This is not a sign-off result: the units were
