@@ -15,7 +15,7 @@ ECO_RUN = env FLOW_BUILD=$(ECO_BUILD) $(OPENROAD) -no_init -threads $(FLOW_THREA
 ECO_REGISTERS := u_regs.slave.hreadyout_q$$_SDFF_PN1_ u_regs.slave.hresp_q$$_SDFF_PN0_
 ECO_PORTS := hresp
 
-.PHONY: eco-src eco-synth eco-final eco-reports eco-handoff eco-test eco-unit
+.PHONY: eco-src eco-synth eco-final eco-reports eco-handoff eco-test eco-unit eco-crop
 
 # A step reruns only when the content of its inputs changes, as in the flow.
 define eco_stamp
@@ -90,6 +90,10 @@ eco-reports: $(ECO_BUILD)/6_final.odb
 	    set -o pipefail; FLOW_STAGE=6_final FLOW_MODE=$$mode FLOW_CORNER=$$corner $(ECO_RUN) flow/report.tcl 2>&1 \
 	        | tee $(ECO_BUILD)/logs/report_6_final_$${mode}_$$corner.log | grep '^report:' || exit 1; \
 	done; done
+
+# picture of the cells around the change, for runs/
+eco-crop: $(FLOW_BUILD)/6_final.odb $(ECO_BUILD)/6_final.odb
+	$${PYTHON_EXE:-python3} eco/ahb_error/crop.py $(FLOW_BUILD)/6_final.def $(ECO_BUILD)/6_final.def runs/eco_ahb_error.png
 
 # the 1.1 views
 eco-handoff: $(ECO_BUILD)/6_final.odb $(ECO_BUILD)/6_final.gds

@@ -76,7 +76,8 @@ proc input_loads {net} {
     return $loads
 }
 
-# The flow buffers every input port, and the logic hangs behind the buffer.
+# The flow buffers every input port, some behind hold buffers, and the logic
+# hangs behind them. New logic joins the net that the old logic reads.
 proc port_logic_net {name} {
     global block
     set bterm [$block findBTerm $name]
@@ -84,12 +85,12 @@ proc port_logic_net {name} {
         error "eco: port $name not found"
     }
     set net [$bterm getNet]
-    set loads [input_loads $net]
-    if {[llength $loads] == 1} {
+    for {set depth 0} {$depth < 8} {incr depth} {
+        set loads [input_loads $net]
+        if {[llength $loads] != 1} break
         set buffer [[lindex $loads 0] getInst]
-        if {[string match BUF* [[$buffer getMaster] getName]]} {
-            return [[$buffer findITerm Y] getNet]
-        }
+        if {![string match BUF* [[$buffer getMaster] getName]] && ![string match HB* [[$buffer getMaster] getName]]} break
+        set net [[$buffer findITerm Y] getNet]
     }
     return $net
 }
@@ -360,21 +361,36 @@ puts "eco: chain description in $chains_out"
 
 # Repair slew, load and hold on the new nets alone: every 1.0 cell and net is
 # held by dont_touch. The hold margin is the 1.0 ECO round's (runs/margins.rst).
-set_dont_touch [get_cells *]
-set_dont_touch [get_nets *]
-unset_dont_touch [get_cells ${prefix}*]
+# The flag is cleared again after the repair, or global_connect would leave
+# the new cells and fillers off the held supply nets.
+set held {}
+foreach inst [$block getInsts] {
+    if {[info exists before([$inst getName])] && ![$inst isDoNotTouch]} {
+        lappend held $inst
+    }
+}
 foreach target $cone_targets {
     lassign $target kind name
     if {$kind eq "register"} {
-        unset_dont_touch [get_cells [db_name $name]]
+        set held [lsearch -all -inline -not -exact $held [find_inst $name]]
     }
 }
-unset_dont_touch [get_nets ${prefix}*]
+foreach net [$block getNets] {
+    if {![string match ${prefix}* [$net getName]] && ![$net isDoNotTouch] && [$net getSigType] ni {POWER GROUND}} {
+        lappend held $net
+    }
+}
+foreach object $held {
+    $object setDoNotTouch 1
+}
 report_slack "after the cone copy"
 repair_electrical
 set hold_margin 7
 repair_hold
 report_slack "after repair"
+foreach object $held {
+    $object setDoNotTouch 0
+}
 
 # Place the new cells in free sites with every 1.0 cell locked.
 set locked {}
