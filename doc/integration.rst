@@ -8,34 +8,36 @@ each with its long west edge against the adapter fabric. This page tells you
 how to place and connect them and what the block assumes of the chip. The
 ports and registers are specified in the interface specification.
 
-The figures below are those of run A, a clean ``make signoff`` of commit
-cf70e42 at the Makefile's defaults (8 threads). Run A is not the release run.
-Two clean runs of cf70e42, A and B, wrote byte-identical files at every stage
-from synthesis to the final database and netlist (``6_final.odb`` and
-``6_final.v``). Their GDS files differ only in the date fields of the header
-and structures. A clean release run of the same commit and flow therefore
-gives the same databases. The whole sign-off of run A's final database passed
-all 28 checks that apply to the block. It found a worst setup slack of
-+16.1 ps at SS and a worst hold slack of +5.1 ps at FF in the func mode, and
-no slew or capacitance over its limit. Each figure names the run that made it:
+The figures below are those of run R, the release run of release 1.0.1: a
+clean ``make signoff`` of commit b832bcc at the Makefile's defaults (8
+threads). Its databases, netlists and scan description equal those of run A,
+an earlier clean run of the same flow, byte for byte, and its sign-off figures
+equal run A's. The whole sign-off of run R's final database passed all 29
+checks that apply to the block, and so did ``signoff run --release``. It found
+a worst setup slack of +16.1 ps at SS and a worst hold slack of +5.1 ps at FF
+in the func mode, and no slew or capacitance over its limit. Each figure names
+the run that made it:
 
 ================================ ==========================================
 Run                              Meaning
 ================================ ==========================================
-run A, sign-off                  The whole sign-off (``signoff run``) of run
-                                 A's final database. The clock, slack,
+run R, sign-off                  The whole sign-off (``signoff run``) of run
+                                 R's final database. The clock, slack,
                                  power and IR-drop figures come from it.
-run A, final database            Run A's final database, ``6_final.odb``.
-run A, hand-off                  ``make handoff`` on the final database.
-run A, bench                     The testbench runs of the whole sign-off.
+run R, final database            Run R's final database, ``6_final.odb``.
+run R, hand-off                  ``make handoff`` at b832bcc (now ``make
+                                 handoff-1.0``) on the final database.
+run R, bench                     The testbench runs of the whole sign-off.
 ================================ ==========================================
 
 Hand-off views
 --------------
 
-``make handoff`` writes every view from the final database into
-``build/handoff/`` (or the directory that ``HANDOFF`` names) and stops on the
-first view that fails its check.
+``make handoff-1.0`` writes every view of release 1.0.1 from its final
+database into ``build/handoff_1_0/`` (or the directory that ``HANDOFF``
+names), and ``make handoff`` writes the same views of release 1.1 from the
+ECO database into ``build/handoff/``. Both stop on the first view that fails
+its check.
 
 .. list-table::
    :header-rows: 1
@@ -57,7 +59,7 @@ first view that fails its check.
    * - ``dptun_rx.v``
      - Netlist with the scan chains, without supply pins and without taps,
        fillers and decaps, for simulation and timing.
-     - Written by the final stage. Run A's sign-off proved the netlist of
+     - Written by the final stage. Run R's sign-off proved the netlist of
        the final database equivalent to the RTL, with ``scan_en`` and
        ``test_mode`` at 0, and simulated it with every bench run.
    * - ``dptun_rx_pg.v``
@@ -115,8 +117,8 @@ the AHB, clock, reset and test wiring of the two meets between them.
 
 The west pins alternate between M4 (0.192 x 0.024 um) and M6
 (0.256 x 0.032 um) at a pitch of 0.404 to 0.508 um. The groups, north to
-south, as ``flow/handoff.tcl`` listed them from run A's final database
-(run A, hand-off, pin centres):
+south, as ``flow/handoff.tcl`` listed them from run R's final database
+(run R, hand-off, pin centres):
 
 =========== ===== ========== ================== =================
 Group       Pins  Order      North end (um)     South end (um)
@@ -134,7 +136,7 @@ Group       Pins  Order      North end (um)     South end (um)
 
 Within a group the order is that of the interface specification, each bus
 from bit 0. The 135 north pins run west to east from ``hsel`` at x = 126.300
-um to ``mbist_fail`` at x = 183.900 um, alternating between M5 and M7 (run A,
+um to ``mbist_fail`` at x = 183.900 um, alternating between M5 and M7 (run R,
 hand-off).
 
 The abstract obstructs M1 to M7 over the whole outline and leaves M8 and M9
@@ -146,9 +148,9 @@ Power grid and IR drop
 The supply pins are the block's M9 straps: nine ``VDD`` and nine ``VSS``
 straps, vertical, 1.6 um wide, from y = 2.151 to 276.489 um. ``VDD`` straps
 start at x = 6.96 um and ``VSS`` straps at x = 3.36 um, every 21.6 um
-(run A, hand-off). Under them the block has its own horizontal M8 straps,
+(run R, hand-off). Under them the block has its own horizontal M8 straps,
 1.6 um wide at a 21.6 um pitch, ``VDD`` from y = 6.96 um and ``VSS`` from
-y = 3.36 um, 13 of each (run A, final database). The abstract does not show
+y = 3.36 um, 13 of each (run R, final database). The abstract does not show
 them. Any chip M8 or M9 strap that crosses the block must therefore lie on a
 block strap of the same net, and under MX the M8 straps move to
 278.640 - y.
@@ -160,7 +162,7 @@ gets what the block leaves:
 
 ======= =================== ======== ============ ===============================
 Rail    Block               Share of Limit        Left to the chip's grid at M9
-        (run A, sign-off)   limit
+        (run R, sign-off)   limit
 ======= =================== ======== ============ ===============================
 ``VDD`` 2.36% (16.5 mV)     79%      3% (21 mV)   0.64% (4.5 mV), at least
                                                   695.5 mV
@@ -171,13 +173,13 @@ Rail    Block               Share of Limit        Left to the chip's grid at M9
 The worst node of each rail is a supply pin of a register file in the top
 row. On ``VDD`` it is that of ``u_reorder_mem_l0_hi`` at x = 58.700 um,
 y = 259.824 um, and on ``VSS`` that of ``u_reorder_mem_l2_lo`` at
-x = 97.780 um, y = 259.440 um (run A, sign-off). The register files' own clock
+x = 97.780 um, y = 259.440 um (run R, sign-off). The register files' own clock
 buffers in the same row, which the clock-tree stage centres on the nearest
-ground strap, read at most 12.6 mV on ``VDD`` and 14.2 mV on ``VSS`` (run A,
+ground strap, read at most 12.6 mV on ``VDD`` and 14.2 mV on ``VSS`` (run R,
 sign-off). All these points lie under the north edge, or under the south edge
 in an MX instance.
 
-On run A's figures the chip's grid may drop at most 4.5 mV on ``VDD`` and
+On run R's figures the chip's grid may drop at most 4.5 mV on ``VDD`` and
 3.0 mV on ``VSS`` between the bump and the block's M9 pins. Size your grid to
 these margins. They must hold at every M9 pin of both instances while each
 draws its workload current, about 223 mA (156.3 mW at 0.7 V). The block's
@@ -209,42 +211,42 @@ registers, not from the clock pin. Balance the fabric's clock to that arrival:
      - 420.2
      - 321.3
      - 265.5
-     - run A, sign-off
+     - run R, sign-off
    * - ``hclk`` mean arrival at the registers, fabric driver (ps)
      - 215.7
      - 156.5
      - 123.7
-     - run A, sign-off
+     - run R, sign-off
    * - ``clk_core`` mean arrival in the func constraints (ps)
      - 420.2
      -
      -
-     - run A, hand-off
+     - run R, hand-off
    * - ``hclk`` mean arrival in the func constraints (ps)
      - 215.7
      -
      -
-     - run A, hand-off
+     - run R, hand-off
    * - ``clk_core`` mean arrival, ideal edge at the pin (ps)
      - 409.9
      - 314.8
      - 260.8
-     - run A, hand-off
+     - run R, hand-off
    * - ``hclk`` mean arrival, ideal edge at the pin (ps)
      - 190.4
      - 141.7
      - 114.1
-     - run A, hand-off
+     - run R, hand-off
    * - ``clk_core`` port register skew (ps, 40 allowed)
      - 18.5
      - 15.2
      - 13.7
-     - run A, sign-off
+     - run R, sign-off
    * - ``hclk`` port register skew (ps, 125 allowed)
      - 12.4
      - 10.7
      - 9.9
-     - run A, sign-off
+     - run R, sign-off
 
 Sign-off and the func constraints drive each clock pin through a
 ``BUFx4_ASAP7_75t_R``, like every other input. The ideal-edge rows are the
@@ -276,27 +278,27 @@ arrival at a clock pin of each tree (``min_clock_tree_path`` and
      - 349.7, 449.1
      - 271.3, 344.0
      - 226.3, 289.7
-     - run A, hand-off
+     - run R, hand-off
    * - ``hclk`` earliest and latest (ps)
      - 173.5, 204.6
      - 128.9, 153.7
      - 103.8, 124.8
-     - run A, hand-off
+     - run R, hand-off
 
 A clock-tree tool that takes the latest path as the block's insertion delay
 would balance ``clk_core`` about 39 ps late at SS. Give it the mean arrival
 instead.
 
 Clock slew at the flops is at most 33.8 ps at the typical corner (60 ps
-allowed, run A, sign-off).
+allowed, run R, sign-off).
 
 Port budgets, drivers and loads
 -------------------------------
 
-Run A's sign-off found that the block meets its port budgets, counted from
+Run R's sign-off found that the block meets its port budgets, counted from
 the mean arrival above, with a ``BUFx4_ASAP7_75t_R`` driving every input (clocks included) and 3.5 fF on every
 output (the sign-off configuration and the SDC). Every port meets a buffer
-before any logic (run A, sign-off).
+before any logic (run R, sign-off).
 
 ================ ================================ ============ =================
 Interface        Ports                            Clock        Budget
@@ -362,7 +364,7 @@ SDC.
 
 The parasitics come from OpenROAD's extraction with the kit's one set of
 rules, so the three SPEFs differ only in their date line. Each matches the
-SPEF that run A's sign-off extracted from the same database, apart from that
+SPEF that run R's sign-off extracted from the same database, apart from that
 line.
 
 The mode SDCs are the committed constraints of each mode as OpenSTA resolved
@@ -392,8 +394,8 @@ flops. The other chains are all ``clk_core``. To shift at 100 MHz, hold
 ``test_mode`` and ``scan_en`` at 1, ``mbist_en`` at 0 and both resets high,
 and run ``clk_core`` and ``hclk`` in phase from one 10 ns tester clock. The scan ports have 5 ns each
 from the mean arrival, which the shift constraints take at 419.5 ps on
-``clk_core`` and 225.7 ps on ``hclk`` at SS (run A, hand-off). The chains and
-the flop order are in ``dptun_rx_scan.txt`` (run A, hand-off, checked against
+``clk_core`` and 225.7 ps on ``hclk`` at SS (run R, hand-off). The chains and
+the flop order are in ``dptun_rx_scan.txt`` (run R, hand-off, checked against
 the final database).
 
 Memory BIST
@@ -402,7 +404,7 @@ Memory BIST
 Set ``mbist_en`` and raise ``mbist_start``, or write 1 to
 BIST_CTRL, then wait for ``mbist_done`` and read ``mbist_fail`` or
 BIST_RESULT. A pass is March C- over all 18 macros at once and took 2,571
-``clk_core`` cycles from ``mbist_start`` (run A, bench, test=bist), under the
+``clk_core`` cycles from ``mbist_start`` (run R, bench, test=bist), under the
 4,000 allowed. Stop functional traffic first, because a pass overwrites
 every macro. ``dptun_rx_bist.txt`` gives the bit of each macro in BIST_RESULT
 with its instance and place.
@@ -416,11 +418,11 @@ an estimate, because the macros' share rests on their typical-only Liberty.
 ============================ ========== ==================
 Group                        mW         Run
 ============================ ========== ==================
-Macros                       122.1      run A, sign-off
-Clock network                14.0       run A, sign-off
-Sequential                   17.3       run A, sign-off
-Combinational                2.9        run A, sign-off
-Total (leakage 2.5)          156.3      run A, sign-off
+Macros                       122.1      run R, sign-off
+Clock network                14.0       run R, sign-off
+Sequential                   17.3       run R, sign-off
+Combinational                2.9        run R, sign-off
+Total (leakage 2.5)          156.3      run R, sign-off
 ============================ ========== ==================
 
 Each instance draws this from its own M9 pins. The activity comes from a run
@@ -434,3 +436,47 @@ The macros have only a typical timing and power view. These figures rest on
 it and are estimates: the block's internal setup and hold slack on paths that
 start or end at a macro, the power, and the IR drop. The port budgets, the
 clock arrivals and the arcs of the timing views do not pass through a macro.
+
+Release 1.1
+-----------
+
+Release 1.1 gives the AHB slave its ERROR response. It was made as an ECO on
+the release 1.0.1 database (``runs/eco_ahb_error.rst``), so the outline, the
+pins, the supply straps and every 1.0.1 cell and its place are unchanged, and
+the LEF is 1.0.1's. Figures in this section are from run E, the ECO run at
+commit 8ff7b25 on run R's database, and from the whole sign-off of its
+database (SIGNOFF PASS, 29 checks passed).
+
+For software, a NONSEQ or SEQ transfer with ``hsize`` other than 2, an
+unaligned address, an offset of 0x0C0 or above, or a write to a read-only
+register now ends with the two-cycle ERROR response, which the hub's fabric
+turns into a bus fault. Such a write changes nothing and such a read
+returns 0. Every legal access behaves as in 1.0.1, the read-after-write wait
+state included, and a read of BIST_CTRL still returns 0 with OKAY. The cases
+are in the interface specification (Registers, Error response). Drivers that
+read or write registers with byte or halfword accesses, or probe unmapped
+offsets, must be changed before they run on 1.1.
+
+For chip timing, ``hresp`` is now a registered output. The 1.1 timing views
+from ``make handoff`` carry its clock-to-output arc, and it takes the AHB
+output budget like ``hreadyout``:
+
+========================= ===================== ===================== ==========
+Figure                    ``hresp``             ``hreadyout``         Run
+========================= ===================== ===================== ==========
+SS view, rise, 1.44 fF    367.5 ps              353.9 ps              run E, hand-off
+FF view, rise, 1.44 fF    203.2 ps              197.4 ps              run E, hand-off
+Block setup slack, SS     +1,263.8 ps           +1,279.1 ps           run E, sign-off parasitics
+Block hold slack, FF      +60.5 ps              +54.0 ps              run E, sign-off parasitics
+========================= ===================== ===================== ==========
+
+The new register ``hresp_q`` hangs on the clock leaf of ``hreadyout_q``. It
+is the latest hclk port register at SS, 12.7 ps after the mean of 215.8 ps
+(run E, sign-off, clocks), and moves the hclk mean by 0.1 ps. The
+block's worst setup slack reads +17.9 ps at SS and its worst hold slack
++5.1 ps at FF, neither on the change (run E, sign-off). Power, IR drop and
+clock slew equal 1.0.1's to the first decimal (156.3 mW, 2.36% and 2.58%,
+33.8 ps). The scan chain description has one more flop in chain 15, which
+now holds 1,408. Use the 1.1 netlist, SPEF, scan description and timing
+views together with the 1.1 GDS; the 1.0.1 views stay buildable with ``make
+handoff-1.0``.

@@ -228,3 +228,35 @@ record and changes no stage input, and ``signoff run signoff/dptun_rx.toml
 
 CI (``.ci/run`` in a clean clone with an empty ``HOME``) passed at 69de9da,
 7 steps in about 17 minutes.
+
+Release run (run R)
+~~~~~~~~~~~~~~~~~~~
+
+Run R is the release run of 1.0.1: a clean clone of commit b832bcc, which
+holds the renewed ``runs/signoff.csv``, with ``build/`` a link to a new, empty
+folder, ran ``make signoff`` at the Makefile's defaults (8 threads, 8 jobs)
+as the first step of a new session. Stage times (s): synthesis 87, floorplan
+to scan swap 91, global placement and scan stitch 44, repair 703, SLVT 89,
+detailed placement 20, clock tree 473, global route 664, detailed route 1,806,
+fill and extraction 46, ECO 1,139, final 95, GDS 12. The sign-off of the make
+ended::
+
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS dptun_rx: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+and the own checks::
+
+    own checks: 7 passed, 0 failed
+
+The make ended without an error. ``signoff run signoff/dptun_rx.toml -j 8
+--release --out build/signoff/release`` then judged the same databases::
+
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS dptun_rx: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Every database and netlist of run R equals run A's byte for byte
+(``repeat.rst``), and its sign-off figures equal run A's but for the RTL
+simulation time: setup +16.1 ps at SS (func, bist), hold +5.1 ps at FF,
+clock slew 33.8 ps at TT, IR drop 2.36% and 2.58%, power 156.3 mW, 86,156
+synthesized and 107,982 placed cells, SLVT 2.86%. Release 1.0.1 is commit
+b832bcc and run R.

@@ -133,8 +133,9 @@ The ECO round's extraction ``5_3_fill.spef`` differs only in its ``*DATE``
 line. The stage times were within 15% of run A's (detailed route 1,806 s
 against 2,010 s). The whole sign-off of run R gave the same figures as run
 A's in all 112 but one, the RTL simulation time (4.944 s against 4.948 s).
-So a clean run in a new session repeats run A. Whether this session ran on
-the same machine as run A was not established.
+So a clean run in a new session repeats run A. Both ran on the same machine,
+which had not been restarted between the sessions (``uptime``), so this says
+nothing of another machine of the same kind.
 
 Thread count
 ------------

@@ -271,3 +271,28 @@ typical-only timing view are estimates.
      - 16,726
      - ``repeat.rst``, ``release.rst``: identical files at every stage;
        ``--record`` sign-off of A SIGNOFF PASS, 28 passed; SLVT 2.86%
+   * - run R
+     - b832bcc
+     - ``make signoff`` from a clean checkout, 8 threads (release run of
+       1.0.1)
+     - +16.1 (sign-off, SS)
+     - 0
+     - +5.1 (FF)
+     - 0
+     - 0
+     - 16,726
+     - ``release.rst``: SIGNOFF PASS, 29 passed; own checks 7 of 7;
+       ``--release`` SIGNOFF PASS; every database equal to run A's
+   * - run E
+     - 8ff7b25
+     - ``make eco-final``, the release 1.1 ECO on run A's 1.0.1 databases
+       (equal to run R's), 8 threads
+     - +17.9 (sign-off, SS)
+     - 0
+     - +5.1 (FF)
+     - 0
+     - 0
+     - 16,730
+     - ``eco_ahb_error.rst``: 38 cells added, 1 removed, 144 nets
+       rerouted; ECO sign-off ``--record`` SIGNOFF PASS, 29 passed; own
+       checks 7 of 7

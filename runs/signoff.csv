@@ -16,3 +16,20 @@ dptun_rx,setup_slack_ns,0.016105
 dptun_rx,synth_cells,86156
 dptun_rx,timed_endpoints,143211
 dptun_rx,wire_length_um,695849
+dptun_rx_ahb_error,bench_bist_cycles,2571
+dptun_rx_ahb_error,bench_egress_peak_bits_per_cycle,128
+dptun_rx_ahb_error,bench_first_bytes_latency_cycles,10
+dptun_rx_ahb_error,bench_lane_bits_per_cycle,96
+dptun_rx_ahb_error,cell_area_um2,16729.7
+dptun_rx_ahb_error,core_area_um2,50128.1
+dptun_rx_ahb_error,die_area_um2,52121.3
+dptun_rx_ahb_error,excepted_endpoints,9145
+dptun_rx_ahb_error,exceptions,17
+dptun_rx_ahb_error,hold_slack_ns,0.005074
+dptun_rx_ahb_error,max_delays_ns,12.6
+dptun_rx_ahb_error,period_ns,0.8
+dptun_rx_ahb_error,power_mw,156.284
+dptun_rx_ahb_error,setup_slack_ns,0.017933
+dptun_rx_ahb_error,synth_cells,86478
+dptun_rx_ahb_error,timed_endpoints,143220
+dptun_rx_ahb_error,wire_length_um,696037

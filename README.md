@@ -17,6 +17,69 @@ table (`doc/design_review.rst`) and notes for chip integration
 
 ## Status
 
+Release 1.0.1 is commit b832bcc. Its release run, run R, was a clean
+`make signoff` at the Makefile's defaults: SIGNOFF PASS with 29 checks
+passed, all 7 own checks passed, and `signoff run --release` on its database
+passed too (`runs/release.rst`). Every database and netlist of run R equals
+that of run A, an earlier clean run of the same flow, byte for byte
+(`runs/repeat.rst`).
+
+Release 1.1 adds the AHB ERROR response for accesses that no register takes,
+as an ECO on the 1.0.1 database (see Release 1.1 below). Its state is given
+there.
+
+The RTL was frozen at commit 4d84e5c and changed for 1.0.1 only as listed
+under Release 1.0.1. Release 1.1 changes it only through the patches in
+`eco/ahb_error/`. The outline is fixed at a core of 182.736 x 274.320 um in
+a die of 187.056 x 278.640 um.
+
+Figures name the commit and the run (`runs/runs.rst`). Figures that rest on
+the macros' typical-only timing view are estimates, and so are power and IR
+drop. The table gives release 1.0.1 (run R, commit b832bcc). Run R's sign-off
+figures equal run A's (commit cf70e42) but for the RTL simulation time.
+
+| Target | Specification | Measured | Commit, run | State |
+|---|---|---|---|---|
+| Lane throughput | 96 bits per cycle, never stalled | 96.00 | b832bcc, run R (`test=workload`) | met |
+| Egress peak | 128 bits per cycle | 128.00 | b832bcc, run R | met |
+| First 16 bytes out | at most 16 cycles | 10 for packets with nothing ahead; up to 28 behind a truncated packet | b832bcc, run R; d76ff53, `test=shapes` | met, except behind a truncated packet (Known limits) |
+| BIST pass | under 4,000 cycles | 2,571 | b832bcc, run R (`test=bist`) | met |
+| Bench, coverage | all runs pass; 90% lines and branches | 12 of 12 runs, also on both netlists; 100% lines, 99.70% branches | b832bcc, run R | met |
+| Mutants | 85% of 30, 70% of 20 | 90%, 95% | b832bcc, run R | met |
+| Reorder protocol models | no error or deadlock | 4 configurations pass | e869a4e, `make model` | met |
+| Size | about 80,000 cells after trial synthesis (ceiling 150,000) | 86,156 synthesized, 79,497 logic cells at REORDER_DEPTH 8 | b832bcc, run R | met |
+| Utilization | 53% | 62.50% routed | b832bcc, run R | met at floorplan (53.04%, 260a5a0) |
+| Outline | height 1.5 x width, fixed at RTL freeze | core 182.736 x 274.320 um, die 52,121.3 um2 | b832bcc, run R | fixed |
+| clk_core setup, SS with OCV | 1.25 GHz (0.8 ns); own margin +10 ps | WNS +16.1 ps in func and bist (estimate) | b832bcc, run R | met, with the own margin |
+| Hold, every mode and corner | 0 ps or better; own margin +5 ps | +5.1 ps at FF in func, bist and shift (estimate) | b832bcc, run R | met, with the own margin |
+| hclk setup | 400 MHz | met (estimate) | b832bcc, run R | met |
+| Clock slew at flops, TT | at most 60 ps | 33.8 ps | b832bcc, run R | met |
+| Port register skew | 5% of the period (ASAP7) | clk_core 18.5 ps at SS (40 allowed), hclk 12.4 ps (125 allowed) | b832bcc, run R (clocks check) | met |
+| Clock insertion, clk_core | as low as the plan allows | mean arrival 420.2 ps at SS | b832bcc, run R | open (`runs/cts_plan.rst`) |
+| Slew, capacitance | Liberty and SDC limits | no violator | b832bcc, run R (electrical check) | met |
+| SLVT share | at most 28% | 2.86% of 107,982 cells | b832bcc, run R (`check_slvt`) | met |
+| Scan | 16 chains within 10%, shift simulated | 16 chains of 1,406 and 1,407 flops pass `check_scan`, all 16 shift | b832bcc, run R (`check_scan`, `scan_sim`) | met |
+| Power, workload | | 156.3 mW, macros 122.1 mW (estimate) | b832bcc, run R | recorded |
+| Static IR drop | at most 3% per rail | VDD 2.36%, VSS 2.58% (estimate) | b832bcc, run R | met |
+| Routing | M1 to M7 signal, M8 and M9 power | no overflow; 0 router violations | b832bcc, run R | met |
+| DRC, LVS | no class beyond a stock block's | DRC 0 judged markers, LVS 7 of 7 | b832bcc, run R | met |
+| Equivalence, crossings | proved, every crossing listed | equiv 6 of 6, 758 crossings listed | b832bcc, run R | met |
+| Repeatable flow | the same database from every clean run | runs A, B and R identical at every stage | cf70e42 and b832bcc, runs A, B and R | met |
+
+## Release 1.0
+
+Release 1.0 is commit 9062020. At that commit `make signoff` (stages reused,
+their inputs equal in content to the clean run's at 260a5a0) ran the whole
+sign-off against the renewed `runs/signoff.csv` and the own checks: SIGNOFF
+PASS, 29 checks passed, make exit 0. `signoff run signoff/dptun_rx.toml
+--release` on the same database then gave SIGNOFF PASS, 29 passed
+(`runs/release.rst`). Two later clean runs of commit b6a94e0 did not repeat
+it: both failed setup at SS, by 0.4 and 2.3 ps (see Release 1.0.1).
+
+## Release 1.0.1
+
+Release 1.0.1 is commit b832bcc, made by run R.
+
 Release 1.0 (commit 9062020) was signed off on one run. Two later clean
 `make signoff` runs of commit b6a94e0 failed setup at SS in func mode by
 0.4 and 2.3 ps, on the lane ingress path `u_lane1.st[0]` to
@@ -26,7 +89,7 @@ the macros' clock leaves in an order that changed from run to run
 (`runs/repeat.rst`), and the release run's +8.0 ps was one draw from a spread
 of about 10 ps.
 
-Release 1.0.1 works on that:
+Release 1.0.1 changes:
 
 - The clock tree stage now repeats. Two clean runs of commit cf70e42, side
   by side at 8 threads (runs A and B), wrote identical files at every stage
@@ -49,75 +112,83 @@ Release 1.0.1 works on that:
   tree were worse after the tree than the balanced tree
   (`runs/cts_plan.rst`). That item is open.
 
-The whole sign-off of run A's final database with `--record` gave SIGNOFF
-PASS, 28 checks passed, and renewed `runs/signoff.csv` (`runs/release.rst`,
-Release 1.0.1). Release 1.0.1 is not yet made: its release run, a clean
-`make signoff` of the commit that holds the renewed record, has not run.
-
-The RTL was frozen at commit 4d84e5c and changed for 1.0.1 only as listed
-above. The outline is fixed at a core of 182.736 x 274.320 um in a die of
-187.056 x 278.640 um.
-
-Figures name the commit and the run (`runs/runs.rst`). Figures that rest on
-the macros' typical-only timing view are estimates, and so are power and
-IR drop. Run A's figures below are from commit cf70e42.
-
-| Target | Specification | Measured | Commit, run | State |
-|---|---|---|---|---|
-| Lane throughput | 96 bits per cycle, never stalled | 96.00 | cf70e42, run A (`test=workload`) | met |
-| Egress peak | 128 bits per cycle | 128.00 | cf70e42, run A | met |
-| First 16 bytes out | at most 16 cycles | 10 | cf70e42, run A | met |
-| BIST pass | under 4,000 cycles | 2,571 | cf70e42, run A (`test=bist`) | met |
-| Bench, coverage | all runs pass; 90% lines and branches | 12 of 12 runs, also on both netlists; 100% lines, 99.70% branches | cf70e42, run A | met |
-| Mutants | 85% of 30, 70% of 20 | 90%, 95% | cf70e42, run A | met |
-| Reorder protocol models | no error or deadlock | 4 configurations pass | e869a4e, `make model` | met |
-| Size | about 80,000 cells after trial synthesis (ceiling 150,000) | 86,156 synthesized, 79,497 logic cells at REORDER_DEPTH 8 | cf70e42, run A | met |
-| Utilization | 53% | 62.50% routed | cf70e42, run A | met at floorplan (53.04%, 260a5a0) |
-| Outline | height 1.5 x width, fixed at RTL freeze | core 182.736 x 274.320 um, die 52,121.3 um2 | cf70e42, run A | fixed |
-| clk_core setup, SS with OCV | 1.25 GHz (0.8 ns); own margin +10 ps | WNS +16.1 ps in func and bist (estimate) | cf70e42, run A | met, with the own margin |
-| Hold, every mode and corner | 0 ps or better; own margin +5 ps | +5.1 ps at FF in func, bist and shift (estimate) | cf70e42, run A | met, with the own margin |
-| hclk setup | 400 MHz | met (estimate) | cf70e42, run A | met |
-| Clock slew at flops, TT | at most 60 ps | 33.8 ps | cf70e42, run A | met |
-| Port register skew | 5% of the period (ASAP7) | clk_core 18.5 ps at SS (40 allowed), hclk 12.4 ps (125 allowed) | cf70e42, run A (clocks check) | met |
-| Clock insertion, clk_core | as low as the plan allows | mean arrival 420.2 ps at SS | cf70e42, run A | open (`runs/cts_plan.rst`) |
-| Slew, capacitance | Liberty and SDC limits | no violator | cf70e42, run A (electrical check) | met |
-| SLVT share | at most 28% | 2.86% of 107,982 cells | cf70e42, run A (`check_slvt`) | met |
-| Scan | 16 chains within 10%, shift simulated | 16 chains of 1,406 and 1,407 flops pass `check_scan`, all 16 shift | cf70e42, run A (`check_scan`, `scan_sim`) | met |
-| Power, workload | | 156.3 mW, macros 122.1 mW (estimate) | cf70e42, run A | recorded |
-| Static IR drop | at most 3% per rail | VDD 2.36%, VSS 2.58% (estimate) | cf70e42, run A | met |
-| Routing | M1 to M7 signal, M8 and M9 power | no overflow; 0 router violations | cf70e42, run A | met |
-| DRC, LVS | no class beyond a stock block's | DRC 0 judged markers, LVS 7 of 7 | cf70e42, run A | met |
-| Equivalence, crossings | proved, every crossing listed | equiv 6 of 6, 758 crossings listed | cf70e42, run A | met |
-| Repeatable flow | the same database from every clean run | runs A and B identical at every stage | cf70e42, runs A and B | met |
-
-## Release 1.0
-
-Release 1.0 is commit 9062020. At that commit `make signoff` (stages reused,
-their inputs equal in content to the clean run's at 260a5a0) ran the whole
-sign-off against the renewed `runs/signoff.csv` and the own checks: SIGNOFF
-PASS, 29 checks passed, make exit 0. `signoff run signoff/dptun_rx.toml
---release` on the same database then gave SIGNOFF PASS, 29 passed
-(`runs/release.rst`). Two later clean runs of commit b6a94e0 did not repeat
-it: both failed setup at SS, by 0.4 and 2.3 ps (see Status).
-
-## Release 1.0.1
-
-Not yet released. What stands:
-
 | Step | Result | Run |
 |---|---|---|
 | Two clean `make signoff` runs of cf70e42, side by side, 8 threads | identical files at every stage to the final database | runs A and B (`runs/repeat.rst`) |
 | Whole sign-off of run A's final database, `--record` | SIGNOFF PASS, 28 passed; setup +16.1 ps SS, hold +5.1 ps FF | run A (`runs/release.rst`) |
-| The sign-off of run A's `make signoff`, started after the record was renewed in its checkout, then the own checks | SIGNOFF PASS, 29 passed (record within 2%); own checks 7 passed, 0 failed | run A (`runs/release.rst`) |
-| Clean `make signoff` of the release commit, which holds the renewed record | not run | |
-| `signoff run --release` on run A's database in a checkout of 69de9da (stages from cf70e42, equal in content) | SIGNOFF PASS, 29 passed, record 19 of 19 | run A (`runs/release.rst`) |
-| `signoff run --release` on the release run | not run | |
+| Clean `make signoff` of the release commit b832bcc, which holds the renewed record | SIGNOFF PASS, 29 passed (record 19 of 19); own checks 7 passed, 0 failed; every database equal to run A's | run R (`runs/release.rst`, `runs/repeat.rst`) |
+| `signoff run --release` on run R's database | SIGNOFF PASS, 29 passed, record 19 of 19 | run R (`runs/release.rst`) |
 
-Release 1.0.1 is made when a clean `make signoff` of the commit that holds
-the renewed `runs/signoff.csv`, at the Makefile's defaults, gives SIGNOFF
-PASS with every own check passing, and `signoff run --release` passes on its
-database. The integration guide quotes run A's figures, which such a run
-repeats if the flow does.
+Still open in 1.0.1: the clock insertion delay of clk_core (420.2 ps mean
+arrival at SS, `runs/cts_plan.rst`), and the first-bytes latency behind a
+truncated packet (see Known limits).
+
+## Release 1.1
+
+Release 1.1 gives the AHB slave the two-cycle ERROR response for a transfer
+with `hsize` other than a word, an unaligned or unmapped offset, or a write
+to a read-only register (`doc/interface.rst`, Registers, Error response).
+It is made as an ECO on the 1.0.1 database. The released RTL, testbench and
+flow scripts are unchanged. `eco/ahb_error/` holds the RTL change, the
+testbench change and the register unit bench change as patches, which
+`make eco-src` applies to a copy in `build/eco/ahb_error/src/`, and the ECO
+script `eco/ahb_error/eco.tcl`. It copies the fan-in cones of `hreadyout_q`,
+the new `hresp_q` and the port `hresp` from the resynthesized patched RTL
+into the 1.0.1 final database, removes the tie cell that held `hresp` low,
+stitches `hresp_q` into scan chain 15, places the new cells with every 1.0.1
+cell locked, and reroutes incrementally (`runs/eco_ahb_error.rst`). The plan
+was reviewed before the patch was written (`doc/design_review.rst`, Review of
+the 1.1 ERROR response). The sign-off configuration is
+`signoff/dptun_rx_ahb_error.toml`, with the same locked limits, a
+`[frozen]` table and goals on the size of the change.
+
+Run E is the ECO (`make eco-final`) at commit 8ff7b25, 8 threads, on run A's
+1.0.1 databases, which equal run R's byte for byte.
+
+| Target | Specification | Measured | Commit, run | State |
+|---|---|---|---|---|
+| Whole sign-off of the ECO configuration | SIGNOFF PASS in func, bist and shift at both corners | SIGNOFF PASS, 29 passed (`--record`, which wrote its rows of `runs/signoff.csv`) | 8ff7b25, run E | met |
+| Own checks on the ECO database | floorplan, SLVT, scan, scan simulation, clock report, xcheck | 7 passed, 0 failed; chain 15 holds 1,408 flops, all 16 shift | 8ff7b25, run E | met |
+| Frozen | ports, pins, pin order, outline, placement and clock tree of 1.0.1 | 0 changes; the removed tie cell and the new flop on the hclk tree are the listed exceptions | 8ff7b25, run E | met |
+| Size of the change | cells added at most 60, removed at most 4, moved 0, nets rerouted at most 300 | 38 added, 1 removed, 0 resized, 0 moved, 144 nets rerouted | 8ff7b25, run E | met |
+| Equivalence | the ECO netlist against the resynthesized patched RTL | 22,509 registers, 522 outputs and 2,284 macro inputs proved | 8ff7b25, run E | met |
+| clk_core setup, SS; hold, FF | 0 ps or better; own margins +10 and +5 ps | +17.9 ps; +5.1 ps (estimate) | 8ff7b25, run E | met, with the own margins |
+| `hresp` output, SS and FF | 1.0 ns output budget at 400 MHz | setup +1,263.8 ps, hold +60.5 ps | 8ff7b25, run E | met |
+| Bench, coverage, mutants of the patched RTL | all runs pass; 90% lines and branches; 85% of 30, 70% of 20 | 12 of 12 runs, also on both netlists; 100% lines, 99.70% branches, `ahb_slave` fully covered; 93.3%, 95% (mutants drawn in `ahb_slave`, `ahb_regs` and the top) | 8ff7b25, run E | met |
+| Register unit bench of the patched RTL | passes on 1.1, fails on 1.0 | 6 of 6 unit benches pass (`make eco-unit`) | 8ff7b25 | met |
+| Power, IR drop, clock slew | as 1.0.1 | 156.3 mW, VDD 2.36%, VSS 2.58%, 33.8 ps (estimates) | 8ff7b25, run E | met |
+| DRC, LVS | no class beyond a stock block's | DRC 0 judged markers, LVS 7 of 7 | 8ff7b25, run E | met |
+
+`make handoff` writes the 1.1 views from the ECO database, and its timing
+views have the `hresp` clock-to-output arc. `make handoff-1.0` writes the
+1.0.1 views.
+
+What is open for 1.1: release 1.1 has no clean `make signoff` yet. `make
+signoff` now builds 1.0.1 and the ECO and runs both sign-offs and both sets
+of own checks. Such a run from a clean checkout takes about 3 hours 30
+minutes, and has not run. The ECO's sign-off was renewed by `--record` on run
+E, so its record check has compared nothing yet.
+
+## Known limits
+
+- A video packet behind a truncated packet on the same lane leaves later than
+  the 16-cycle first-bytes rule, because the truncated packet's pad words
+  leave first. The interface specification (Stream egress) bounds it from the
+  cycle in which the last pad word ahead is written. The bench phase
+  `latency behind cut packets` (`test=shapes`) measured 24 cycles for a
+  64-byte packet behind a 252-byte packet cut after one payload word, and at
+  most 28 cycles over 46 such packets, each within that bound (commit
+  d76ff53, `signoff run --only bench`). The RTL is unchanged.
+- The clock insertion delay of clk_core is 420.2 ps at SS, as 1.0.1
+  (`runs/cts_plan.rst`).
+- Mutants that survive in unchanged code: in the 1.0.1 configuration, three
+  of 30 and one of 20 (`runs/bench_mutants.rst`); in the ECO configuration's draw,
+  `jitter_bist_req` inverted at one macro's `bist_req` (the top) and
+  `core_link_rst` stuck at 0 (`ahb_regs`), and in its control draw
+  `bist_toggle_seen_q` stuck at 0 (`ahb_regs`). No test yet catches these.
+- The 1.1 bench holds `hready` low from another slave under an erroring
+  address phase in no run, and no bench asserts `hresetn` in the second
+  ERROR cycle (review cases E10 and E11).
 
 ## Building and testing
 
@@ -129,7 +200,7 @@ which is the project's sign-off. rumur (a Debian package) is needed only for
 
 | Command | What it does |
 |---|---|
-| `make test` | The test command: `signoff run signoff/dptun_rx.toml --only lock,design,bench,coverage,mutants` |
+| `make test` | The test command: `signoff run --only lock,design,bench,coverage,mutants` of the 1.0.1 configuration, then `make eco-test`, the same checks of the 1.1 ECO configuration on the patched copy |
 | `make place` | Synthesis, floorplan, pins, taps, power grid, scan swap, global placement, scan stitch, repair and detailed placement, with timing reports by mode and the floorplan checks |
 | `make early` | `signoff run --early` on the placed database |
 | `make check-floorplan`, `make check-slvt`, `make xcheck` | Own checks: floorplan and scan targets, SLVT share, four-state simulation after reset |
@@ -137,10 +208,14 @@ which is the project's sign-off. rumur (a Debian package) is needed only for
 | `make model` | Murphi models of the reorder protocol (outside CI) |
 | `make cts route final` | Clock tree, routing, fill, the ECO stage, final database and GDS |
 | `make eco` | The ECO stage alone: repairs on the routed, filled database with its own extraction, incremental route and fill (`5_4_eco.odb`) |
-| `make handoff` | GDS, LEF, Liberty, netlist, SPEF, SDC, scan, BIST and pin views in `build/handoff/`, with the LEF and pin-list checks |
+| `make handoff` | Release 1.1: GDS, LEF, Liberty, netlist, SPEF, SDC, scan, BIST and pin views of the ECO database in `build/handoff/`, with the LEF and pin-list checks |
+| `make handoff-1.0` | The same views of release 1.0.1 in `build/handoff_1_0/` |
 | `make check-lef`, `make check-west-pins` | The hand-off's LEF against the database, and its west pin list against the interface specification |
 | `make layout-png` | The README's layout picture from the final database |
-| `make signoff` | Every stage from a clean checkout, then the full `signoff run` and the own checks (`scripts/own_checks.sh`: floorplan, SLVT, scan, scan simulation, clock report at SS and FF, xcheck). The own checks run even when the sign-off fails, and make fails at the end if anything failed |
+| `make eco-src`, `make eco-unit` | The patched copy of RTL and benches; the unit benches on it |
+| `make eco-final` | Release 1.1: synthesis of the patched RTL, the cones, extraction of the 1.0.1 wires, the ECO script, final database, GDS and timing reports in `build/eco/ahb_error/flow/` |
+| `make eco-crop` | The picture of the change in `runs/eco_ahb_error.png` |
+| `make signoff` | Every stage of 1.0.1 and of the ECO from a clean checkout, then the full `signoff run` and the own checks (`scripts/own_checks.sh`: floorplan, SLVT, scan, scan simulation, clock report at SS and FF, xcheck) of each. Every check runs even when an earlier one fails, and make fails at the end if anything failed |
 
 `build/` may be a link to a cache folder; every result is rebuilt from the
 committed files. CI runs `.ci/run`.
