@@ -85,6 +85,30 @@ Endpoint                        Setup SS, 1.0.1 Setup SS, 1.1 Hold FF, 1.0.1  Ho
 228.5 ps at SS against the hclk mean of 215.8 ps at the port registers
 (clock report, run E), within the 125 ps allowed.
 
+Sign-off
+--------
+
+The whole sign-off of run E's database, with ``--record``, wrote the
+configuration's rows of ``runs/signoff.csv``::
+
+    SIGNOFF PASS dptun_rx_ahb_error: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+A second whole run, without ``--record``, compared them::
+
+    PASS  frozen       7 of 7 items passed
+    PASS  goals        14 of 14 items passed
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS dptun_rx_ahb_error: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+The frozen check found no change to ports, pins, pin order, outline,
+placement or clock tree beyond the two listed exceptions, and gave 38 cells
+added, 1 removed, 0 resized, 0 moved and 144 nets rerouted. Equivalence
+proved all 22,509 registers, 522 outputs and 2,284 macro inputs against the
+resynthesized patched RTL. The mutants were drawn in ``ahb_slave`` (37),
+``ahb_regs`` (7) and the top (6): 28 of 30 and 19 of 20 were caught, and
+every one in ``ahb_slave``. The own checks (``scripts/own_checks.sh
+build/eco/ahb_error/flow build/eco/ahb_error/src/rtl``) passed 7 of 7.
+
 The first run
 -------------
 

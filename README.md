@@ -147,7 +147,7 @@ Run E is the ECO (`make eco-final`) at commit 8ff7b25, 8 threads, on run A's
 
 | Target | Specification | Measured | Commit, run | State |
 |---|---|---|---|---|
-| Whole sign-off of the ECO configuration | SIGNOFF PASS in func, bist and shift at both corners | SIGNOFF PASS, 29 passed (`--record`, which wrote its rows of `runs/signoff.csv`) | 8ff7b25, run E | met |
+| Whole sign-off of the ECO configuration | SIGNOFF PASS in func, bist and shift at both corners | SIGNOFF PASS, 29 passed, with `--record`, which wrote its rows of `runs/signoff.csv`; a second whole run then SIGNOFF PASS, 30 passed, record 19 of 19 | 8ff7b25, run E | met |
 | Own checks on the ECO database | floorplan, SLVT, scan, scan simulation, clock report, xcheck | 7 passed, 0 failed; chain 15 holds 1,408 flops, all 16 shift | 8ff7b25, run E | met |
 | Frozen | ports, pins, pin order, outline, placement and clock tree of 1.0.1 | 0 changes; the removed tie cell and the new flop on the hclk tree are the listed exceptions | 8ff7b25, run E | met |
 | Size of the change | cells added at most 60, removed at most 4, moved 0, nets rerouted at most 300 | 38 added, 1 removed, 0 resized, 0 moved, 144 nets rerouted | 8ff7b25, run E | met |
@@ -166,8 +166,7 @@ views have the `hresp` clock-to-output arc. `make handoff-1.0` writes the
 What is open for 1.1: release 1.1 has no clean `make signoff` yet. `make
 signoff` now builds 1.0.1 and the ECO and runs both sign-offs and both sets
 of own checks. Such a run from a clean checkout takes about 3 hours 30
-minutes, and has not run. The ECO's sign-off was renewed by `--record` on run
-E, so its record check has compared nothing yet.
+minutes, and has not run from a clean checkout.
 
 ## Known limits
 
