@@ -628,6 +628,10 @@ BIST_STATUS and BIST_RESULT give the same results on AHB. A pass takes about
 2,600 ``clk_core`` cycles, under the 4,000 allowed. Functional traffic must be
 stopped during a pass.
 
+Every start gives one pass, and no reset starts one. A pass overwrites every
+address and leaves 0 in all of them, so frames that a jitter buffer holds when
+the pass starts are delivered as zeros once the stream runs.
+
 Scan
 ----
 

@@ -1836,6 +1836,74 @@
     end
     wait_audio_drain(2000);
     jitter_every_address();
+    bist_single_start(expect_fail);
+  endtask
+
+  // One BIST_CTRL write must start one pass. The BIST toggle is left at 1, so hresetn alone
+  // clears the hclk end of it while the core end still holds 1, and that must not start a pass.
+  task bist_single_start(bit expect_fail);
+    longint start;
+
+    // hold frames in every jitter buffer, below AUD_START
+    phase_begin("audio held over a BIST pass");
+    for (int s = 0; s < STREAMS; s++) send_in_order(audio_packet(s, 6));
+    phase_end();
+    for (int s = 0; s < STREAMS; s++) begin
+      if (audio_due(s) != 6) error($sformatf("audio %0d: %0d frames held before the pass, 6 expected", s, audio_due(s)));
+    end
+
+    // start from the register
+    note("BIST from BIST_CTRL with audio held");
+    ahb_write(REG_BIST_CTRL, 1);
+    start = core_cycle;
+    core_cycles(40);
+    mbist_done_seen = 0;
+    if (mbist_done !== 1'b0) error("mbist_done high after the BIST_CTRL write");
+    while (!mbist_done_seen && core_cycle - start < 8000) @(posedge clk_core);
+    if (!mbist_done_seen) error("mbist_done never rose after the BIST_CTRL write");
+    note($sformatf("pass took %0d cycles from the write", mbist_done_cycle - start));
+    expect_bist_idle("after the BIST_CTRL pass", expect_fail);
+
+    // the pass leaves zeros in place of the held frames
+    for (int s = 0; s < STREAMS; s++) begin
+      for (int i = audio_matched[s]; i < audio_expected[s].size(); i++) begin
+        audio_frame held;
+        held = audio_expected[s].items[i];
+        for (int b = 0; b < 32; b++) held.bytes[b] = 8'h00;
+      end
+    end
+    phase_begin("audio after the BIST pass");
+    for (int s = 0; s < STREAMS; s++) begin
+      send_in_order(audio_packet(s, 5));
+      send_in_order(audio_packet(s, 5));
+    end
+    phase_end(300);
+    wait_audio_drain(12000);
+
+    // hresetn alone, BIST toggle at 1 in both domains
+    note("hresetn alone after an odd number of BIST_CTRL starts");
+    hclk_reset_assert();
+    hclk_cycles(6);
+    hclk_reset_release();
+    expect_bist_idle("after hresetn alone", expect_fail);
+    wait_image("after hresetn");
+  endtask
+
+  // no pass may start, and the results stay
+  task expect_bist_idle(string what, bit expect_fail);
+    bit [31:0] status;
+    note($sformatf("no BIST pass for 3000 cycles %s", what));
+    for (int c = 0; c < 3000; c++) begin
+      @(negedge clk_core);
+      if (mbist_done !== 1'b1) begin
+        error($sformatf("%s: mbist_done fell %0d cycles into the watch, a pass started", what, c));
+        break;
+      end
+    end
+    hclk_cycles(80);
+    ahb_read(REG_BIST_STATUS, status);
+    if (status[2:0] !== {1'b0, expect_fail, 1'b1}) error($sformatf("BIST_STATUS %h %s", status, what));
+    if (mbist_fail !== expect_fail) error($sformatf("mbist_fail %b %s", mbist_fail, what));
   endtask
 
   // March C- is 2,560 operations, one a cycle, and a pass must end within 4,000 cycles

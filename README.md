@@ -184,7 +184,10 @@ minutes, and has not run from a clean checkout.
   of 30 and one of 20 (`runs/bench_mutants.rst`); in the ECO configuration's draw,
   `jitter_bist_req` inverted at one macro's `bist_req` (the top) and
   `core_link_rst` stuck at 0 (`ahb_regs`), and in its control draw
-  `bist_toggle_seen_q` stuck at 0 (`ahb_regs`). No test yet catches these.
+  `bist_toggle_seen_q` stuck at 0 (`ahb_regs`). The last phases of
+  `test=bist` and `test=bist_fail` fail with each of these three when it is
+  applied by hand to a copy of the RTL. The mutant check has not been rerun
+  since they were added.
 - The 1.1 bench holds `hready` low from another slave under an erroring
   address phase in no run, and no bench asserts `hresetn` in the second
   ERROR cycle (review cases E10 and E11).
