@@ -185,9 +185,11 @@ minutes, and has not run from a clean checkout.
   `jitter_bist_req` inverted at one macro's `bist_req` (the top) and
   `core_link_rst` stuck at 0 (`ahb_regs`), and in its control draw
   `bist_toggle_seen_q` stuck at 0 (`ahb_regs`). The last phases of
-  `test=bist` and `test=bist_fail` fail with each of these three when it is
-  applied by hand to a copy of the RTL. The mutant check has not been rerun
-  since they were added.
+  `test=bist` and `test=bist_fail` (commit 9067f99) fail with each of these
+  three when it is applied by hand to a copy of the RTL, and the ECO
+  configuration's mutant check at that commit (`make eco-test`) then caught
+  30 of 30 and 20 of 20. Run E's sign-off, which the 1.1 table quotes, ran
+  before those phases.
 - The 1.1 bench holds `hready` low from another slave under an erroring
   address phase in no run, and no bench asserts `hresetn` in the second
   ERROR cycle (review cases E10 and E11).
