@@ -109,6 +109,18 @@ resynthesized patched RTL. The mutants were drawn in ``ahb_slave`` (37),
 every one in ``ahb_slave``. The own checks (``scripts/own_checks.sh
 build/eco/ahb_error/flow build/eco/ahb_error/src/rtl``) passed 7 of 7.
 
+Repeat on run R
+---------------
+
+Run R's own checkout, brought to commit c8b7908 (the ECO inputs of run E in
+content), then ran ``make signoff``. It reused run R's 1.0.1 stages, whose
+inputs were unchanged, and ran the ECO afresh on run R's final database (run
+E2). Its patched synthesis, cone list, ``5_5_eco.odb``, ``6_final.odb``,
+``6_final.v``, ``6_final.def`` and scan description equal run E's byte for
+byte. The extraction of the 1.0.1 wires differs only in its ``*DATE`` line,
+and the GDS only in its dates (byte 18 onward of the header). Run E's
+sign-off therefore stands for the ECO on run R's database.
+
 The first run
 -------------
 

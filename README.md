@@ -143,7 +143,10 @@ the 1.1 ERROR response). The sign-off configuration is
 `[frozen]` table and goals on the size of the change.
 
 Run E is the ECO (`make eco-final`) at commit 8ff7b25, 8 threads, on run A's
-1.0.1 databases, which equal run R's byte for byte.
+1.0.1 databases, which equal run R's byte for byte. Run E2, the ECO of a
+`make signoff` in run R's own checkout at c8b7908, wrote the same ECO and
+final databases, netlist, DEF and scan description as run E, byte for byte
+(`runs/eco_ahb_error.rst`).
 
 | Target | Specification | Measured | Commit, run | State |
 |---|---|---|---|---|
