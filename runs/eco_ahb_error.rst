@@ -119,7 +119,12 @@ E2). Its patched synthesis, cone list, ``5_5_eco.odb``, ``6_final.odb``,
 ``6_final.v``, ``6_final.def`` and scan description equal run E's byte for
 byte. The extraction of the 1.0.1 wires differs only in its ``*DATE`` line,
 and the GDS only in its dates (byte 18 onward of the header). Run E's
-sign-off therefore stands for the ECO on run R's database.
+sign-off therefore stands for the ECO on run R's database. In the same make,
+the 1.0.1 sign-off passed again (SIGNOFF PASS, 29 passed, record 19 of 19),
+its own checks passed 7 of 7, and ``make handoff-1.0`` and ``make handoff``
+wrote both sets of views. The make was stopped at the end of the session
+while the ECO's sign-off in it was still running, so that sign-off is not a
+result.
 
 The first run
 -------------
