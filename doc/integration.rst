@@ -443,9 +443,12 @@ Release 1.1
 Release 1.1 gives the AHB slave its ERROR response. It was made as an ECO on
 the release 1.0.1 database (``runs/eco_ahb_error.rst``), so the outline, the
 pins, the supply straps and every 1.0.1 cell and its place are unchanged, and
-the LEF is 1.0.1's. Figures in this section are from run E, the ECO run at
-commit 8ff7b25 on run R's database, and from the whole sign-off of its
-database (SIGNOFF PASS, 29 checks passed).
+the LEF is 1.0.1's. Release 1.1 is commit 7af7073, made by run S, a clean
+``make signoff`` that built 1.0.1 and the ECO and signed off both (SIGNOFF
+PASS, 29 and 30 checks passed, ``--release`` passed on both). Run S writes
+the same DEF and netlists as run E, the ECO run at commit 8ff7b25 on run R's
+database, so the figures in this section from run E and its sign-off are
+run S's too.
 
 For software, a NONSEQ or SEQ transfer with ``hsize`` other than 2, an
 unaligned address, an offset of 0x0C0 or above, or a write to a read-only

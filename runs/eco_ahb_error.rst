@@ -145,3 +145,19 @@ the script took a port's logic net to be the port net unless a single
 buffer followed it, so the new decode hung on the port itself. It now
 follows hold and input buffers to the net that the 1.0 logic reads. Two
 hold buffers that the first run needed on that path were then not needed.
+
+Release run
+-----------
+
+Run S, the clean ``make signoff`` of commit 7af7073 (``release.rst``,
+Release 1.1), rebuilt 1.0.1 and this ECO from an empty build folder. Its
+1.1 synthesized netlist, cone list, final netlist, final DEF and scan
+description equal run E's byte for byte; the ECO and final databases
+differ only in their encoding (``scripts/db_compare.sh``: same DEF and
+route guides), and the extraction only in its date line
+(``repeat.rst``). The ECO log repeats run E's: 38 cells added, 1 removed, 0
+moved, 67 nets and 173 more rerouted, 0 violations after detailed route.
+The ECO sign-off of run S gave SIGNOFF PASS with 30 checks passed, record 19
+of 19, and equals run E's in 114 of 117 figures; the mutant draw, with the
+BIST phases of 9067f99, caught 30 of 30 and 20 of 20, and the RTL simulation
+time differs. Its own checks passed 7 of 7.

@@ -260,3 +260,39 @@ simulation time: setup +16.1 ps at SS (func, bist), hold +5.1 ps at FF,
 clock slew 33.8 ps at TT, IR drop 2.36% and 2.58%, power 156.3 mW, 86,156
 synthesized and 107,982 placed cells, SLVT 2.86%. Release 1.0.1 is commit
 b832bcc and run R.
+
+Release 1.1
+~~~~~~~~~~~
+
+Run S is the release run of 1.1: a clean clone of commit 7af7073 with
+``build/`` a link to a new, empty folder ran ``make signoff`` at the
+Makefile's defaults (8 threads, 8 jobs) as the first step of a new session.
+It built 1.0.1 and the 1.1 ECO, wrote both hand-offs, and ran both
+sign-offs and both sets of own checks, in 3 h 23 min (07:33 to 10:56).
+Stage times (s): synthesis 84, floorplan to scan swap 88, global placement
+and scan stitch 45, repair 661, SLVT 86, detailed placement 23, clock tree
+444, global route 703, detailed route 1,713, fill and extraction 43, 1.0 ECO
+round 1,166, final 93, GDS 12; 1.1 extraction 42, synthesis 76, ECO 1,088,
+final 98, GDS 13. The make ended without an error, with::
+
+    SIGNOFF PASS dptun_rx: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    own checks: 7 passed, 0 failed
+    SIGNOFF PASS dptun_rx_ahb_error: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    own checks: 7 passed, 0 failed
+
+Both records passed, 19 of 19. The 1.0.1 configuration's bench, coverage
+and mutants in this run include the bench phases added after release 1.0.1
+(``latency behind cut packets``, b2abb80; the BIST phases after traffic,
+9067f99): 12 of 12 runs, 100% lines, 99.70% branches, mutants 27 of 30 and
+19 of 20. The 1.1 configuration's mutants caught 30 of 30 and 20 of 20.
+Every DEF and netlist equals run R's and run E's (``repeat.rst``).
+
+``signoff run signoff/dptun_rx.toml -j 7 --release --out
+build/signoff/release_1_0`` on run S's 1.0.1 database and ``signoff run
+signoff/dptun_rx_ahb_error.toml -j 7 --release --out
+build/signoff/release_1_1`` on its ECO database, side by side, then gave::
+
+    SIGNOFF PASS dptun_rx: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS dptun_rx_ahb_error: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+each with record 19 of 19. Release 1.1 is commit 7af7073 and run S.

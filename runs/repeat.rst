@@ -137,6 +137,42 @@ So a clean run in a new session repeats run A. Both ran on the same machine,
 which had not been restarted between the sessions (``uptime``), so this says
 nothing of another machine of the same kind.
 
+Release run of 1.1
+------------------
+
+Run S, the release run of 1.1, was a clean ``make signoff`` of commit
+7af7073 at the Makefile's defaults (8 threads), started first thing in a new
+session with ``build/`` a link to a new, empty folder. It rebuilt 1.0.1 and
+the 1.1 ECO. Its outputs were compared with run R's (1.0.1) and run E's (the
+1.1 ECO) with ``cmp`` and ``scripts/db_compare.sh``:
+
+=============================== ===================================================
+Files                           Run S against runs R and E
+=============================== ===================================================
+1.0.1 synthesized and final     byte-identical
+netlists, final DEF, scan
+description
+1.0.1 databases 2_1 to 3_1      byte-identical
+1.0.1 databases 3_2_repair to   differ in 391 to 398 bytes each; ``db_compare.sh``
+6_final                         on 3_2_repair and 6_final: same DEF and route
+                                guides, the files differ only in their encoding
+1.1 synthesized netlist, cone   byte-identical
+list, final netlist, final DEF,
+scan description
+1.1 ECO and final databases     differ in their encoding; ``db_compare.sh`` on
+                                6_final: same DEF and route guides
+SPEF of the ECO rounds          differ only in the ``*DATE`` line
+GDS                             differ from byte 18, the library's date; not
+                                compared further
+=============================== ===================================================
+
+So the databases part from run R's at the repair stage in their encoding
+only: every DEF and netlist written from them is the same, and so is every
+sign-off figure but the RTL simulation time (1.0.1: 111 of 112 figures
+equal; 1.1: 114 of 117 equal, the other two being the mutant percentages,
+which the bench phases of 9067f99 raised). Runs R and E and run S ran on the
+same machine without a restart between them.
+
 Thread count
 ------------
 

@@ -296,3 +296,16 @@ typical-only timing view are estimates.
      - ``eco_ahb_error.rst``: 38 cells added, 1 removed, 144 nets
        rerouted; ECO sign-off ``--record`` SIGNOFF PASS, 29 passed; own
        checks 7 of 7
+   * - run S
+     - 7af7073
+     - ``make signoff`` from a clean checkout, 8 threads (release run of
+       1.1): 1.0.1, the 1.1 ECO, both sign-offs and own checks
+     - +16.1 (1.0.1) and +17.9 (1.1), sign-off, SS
+     - 0
+     - +5.1 (FF)
+     - 0
+     - 0
+     - 16,726 and 16,730
+     - ``release.rst``, ``repeat.rst``: SIGNOFF PASS 29 and 30, records 19
+       of 19, own checks 7 of 7 each; every DEF and netlist equal to runs R
+       and E; ``--release`` SIGNOFF PASS on both databases

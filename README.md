@@ -24,9 +24,15 @@ passed too (`runs/release.rst`). Every database and netlist of run R equals
 that of run A, an earlier clean run of the same flow, byte for byte
 (`runs/repeat.rst`).
 
-Release 1.1 adds the AHB ERROR response for accesses that no register takes,
-as an ECO on the 1.0.1 database (see Release 1.1 below). Its state is given
-there.
+Release 1.1 is commit 7af7073. It adds the AHB ERROR response for accesses
+that no register takes, as an ECO on the 1.0.1 database (see Release 1.1
+below). Its release run, run S, was a clean `make signoff` that built 1.0.1
+and the ECO: SIGNOFF PASS for both configurations (29 and 30 checks passed),
+all 7 own checks passed on each database, and `signoff run --release` passed
+on both (`runs/release.rst`).
+
+Release 1.2, clock gates on the macro clock pins as a power ECO on the 1.1
+database, is under way; its state is given under Release 1.2 below.
 
 The RTL was frozen at commit 4d84e5c and changed for 1.0.1 only as listed
 under Release 1.0.1. Release 1.1 changes it only through the patches in
@@ -128,8 +134,12 @@ truncated packet (see Known limits).
 Release 1.1 gives the AHB slave the two-cycle ERROR response for a transfer
 with `hsize` other than a word, an unaligned or unmapped offset, or a write
 to a read-only register (`doc/interface.rst`, Registers, Error response).
-It is made as an ECO on the 1.0.1 database. The released RTL, testbench and
-flow scripts are unchanged. `eco/ahb_error/` holds the RTL change, the
+It is made as an ECO on the 1.0.1 database. The released RTL and flow
+scripts are unchanged. The testbench `tb/` gained two phases after release
+1.0.1, `latency behind cut packets` (b2abb80) and the BIST phases after
+traffic (9067f99), so the 1.0.1 configuration's bench, coverage and mutants
+in run S include them; `tb/` and the 1.1 bench patch are now held by the
+specification's lock. `eco/ahb_error/` holds the RTL change, the
 testbench change and the register unit bench change as patches, which
 `make eco-src` applies to a copy in `build/eco/ahb_error/src/`, and the ECO
 script `eco/ahb_error/eco.tcl`. It copies the fan-in cones of `hreadyout_q`,
@@ -142,34 +152,37 @@ the 1.1 ERROR response). The sign-off configuration is
 `signoff/dptun_rx_ahb_error.toml`, with the same locked limits, a
 `[frozen]` table and goals on the size of the change.
 
-Run E is the ECO (`make eco-final`) at commit 8ff7b25, 8 threads, on run A's
-1.0.1 databases, which equal run R's byte for byte. Run E2, the ECO of a
+Release 1.1 is commit 7af7073 and run S, its clean `make signoff` (3 h 23
+min), whose every DEF and netlist equals those of runs R and E
+(`runs/repeat.rst`). The table gives run S. Run E is the ECO (`make
+eco-final`) at commit 8ff7b25, 8 threads, on run A's 1.0.1 databases, which
+equal run R's byte for byte. Run E2, the ECO of a
 `make signoff` in run R's own checkout at c8b7908, wrote the same ECO and
 final databases, netlist, DEF and scan description as run E, byte for byte
 (`runs/eco_ahb_error.rst`).
 
 | Target | Specification | Measured | Commit, run | State |
 |---|---|---|---|---|
-| Whole sign-off of the ECO configuration | SIGNOFF PASS in func, bist and shift at both corners | SIGNOFF PASS, 29 passed, with `--record`, which wrote its rows of `runs/signoff.csv`; a second whole run then SIGNOFF PASS, 30 passed, record 19 of 19 | 8ff7b25, run E | met |
-| Own checks on the ECO database | floorplan, SLVT, scan, scan simulation, clock report, xcheck | 7 passed, 0 failed; chain 15 holds 1,408 flops, all 16 shift | 8ff7b25, run E | met |
-| Frozen | ports, pins, pin order, outline, placement and clock tree of 1.0.1 | 0 changes; the removed tie cell and the new flop on the hclk tree are the listed exceptions | 8ff7b25, run E | met |
-| Size of the change | cells added at most 60, removed at most 4, moved 0, nets rerouted at most 300 | 38 added, 1 removed, 0 resized, 0 moved, 144 nets rerouted | 8ff7b25, run E | met |
-| Equivalence | the ECO netlist against the resynthesized patched RTL | 22,509 registers, 522 outputs and 2,284 macro inputs proved | 8ff7b25, run E | met |
-| clk_core setup, SS; hold, FF | 0 ps or better; own margins +10 and +5 ps | +17.9 ps; +5.1 ps (estimate) | 8ff7b25, run E | met, with the own margins |
-| `hresp` output, SS and FF | 1.0 ns output budget at 400 MHz | setup +1,263.8 ps, hold +60.5 ps | 8ff7b25, run E | met |
-| Bench, coverage, mutants of the patched RTL | all runs pass; 90% lines and branches; 85% of 30, 70% of 20 | 12 of 12 runs, also on both netlists; 100% lines, 99.70% branches, `ahb_slave` fully covered; 93.3%, 95% (mutants drawn in `ahb_slave`, `ahb_regs` and the top) | 8ff7b25, run E | met |
+| Clean `make signoff` of both configurations | SIGNOFF PASS and own checks on 1.0.1 and on the ECO | SIGNOFF PASS 29 and 30 passed, records 19 of 19; own checks 7 of 7 on each; 3 h 23 min | 7af7073, run S | met |
+| `signoff run --release` | SIGNOFF PASS, nothing open | SIGNOFF PASS on both databases, 29 and 30 passed | 7af7073, run S | met |
+| Own checks on the ECO database | floorplan, SLVT, scan, scan simulation, clock report, xcheck | 7 passed, 0 failed; chain 15 holds 1,408 flops, all 16 shift | 7af7073, run S | met |
+| Frozen | ports, pins, pin order, outline, placement and clock tree of 1.0.1 | 0 changes; the removed tie cell and the new flop on the hclk tree are the listed exceptions | 7af7073, run S | met |
+| Size of the change | cells added at most 60, removed at most 4, moved 0, nets rerouted at most 300 | 38 added, 1 removed, 0 resized, 0 moved, 144 nets rerouted | 7af7073, run S | met |
+| Equivalence | the ECO netlist against the resynthesized patched RTL | 22,509 registers, 522 outputs and 2,284 macro inputs proved | 7af7073, run S | met |
+| clk_core setup, SS; hold, FF | 0 ps or better; own margins +10 and +5 ps | +17.9 ps; +5.1 ps (estimate) | 7af7073, run S | met, with the own margins |
+| `hresp` output, SS and FF | 1.0 ns output budget at 400 MHz | setup +1,263.8 ps, hold +60.5 ps | 8ff7b25, run E (run S's database writes the same DEF) | met |
+| Bench, coverage, mutants of the patched RTL | all runs pass; 90% lines and branches; 85% of 30, 70% of 20 | 12 of 12 runs, also on both netlists; 100% lines, 99.70% branches; 30 of 30, 20 of 20 (drawn in `ahb_slave`, `ahb_regs` and the top, with the BIST phases of 9067f99) | 7af7073, run S | met |
 | Register unit bench of the patched RTL | passes on 1.1, fails on 1.0 | 6 of 6 unit benches pass (`make eco-unit`) | 8ff7b25 | met |
-| Power, IR drop, clock slew | as 1.0.1 | 156.3 mW, VDD 2.36%, VSS 2.58%, 33.8 ps (estimates) | 8ff7b25, run E | met |
-| DRC, LVS | no class beyond a stock block's | DRC 0 judged markers, LVS 7 of 7 | 8ff7b25, run E | met |
+| Power, IR drop, clock slew | as 1.0.1 | 156.3 mW, VDD 2.36%, VSS 2.58%, 33.8 ps (estimates) | 7af7073, run S | met |
+| DRC, LVS | no class beyond a stock block's | DRC 0 judged markers, LVS 7 of 7 | 7af7073, run S | met |
 
 `make handoff` writes the 1.1 views from the ECO database, and its timing
 views have the `hresp` clock-to-output arc. `make handoff-1.0` writes the
 1.0.1 views.
 
-What is open for 1.1: release 1.1 has no clean `make signoff` yet. `make
-signoff` now builds 1.0.1 and the ECO and runs both sign-offs and both sets
-of own checks. Such a run from a clean checkout takes about 3 hours 30
-minutes, and has not run from a clean checkout.
+Release 1.1 has nothing open of its own; the items open since 1.0.1 (clock
+insertion delay, first-bytes latency behind a truncated packet) and the
+bench gaps E10 and E11 stay as listed under Known limits.
 
 ## Known limits
 
@@ -190,9 +203,7 @@ minutes, and has not run from a clean checkout.
   `bist_toggle_seen_q` stuck at 0 (`ahb_regs`). The last phases of
   `test=bist` and `test=bist_fail` (commit 9067f99) fail with each of these
   three when it is applied by hand to a copy of the RTL, and the ECO
-  configuration's mutant check at that commit (`make eco-test`) then caught
-  30 of 30 and 20 of 20. Run E's sign-off, which the 1.1 table quotes, ran
-  before those phases.
+  configuration's mutants in run S caught 30 of 30 and 20 of 20.
 - The 1.1 bench holds `hready` low from another slave under an erroring
   address phase in no run, and no bench asserts `hresetn` in the second
   ERROR cycle (review cases E10 and E11).
