@@ -13,11 +13,12 @@ export TMPDIR := /tmp
 
 all: place
 
-# checks that CI runs on every landing, for release 1.0 and for the 1.1 ECO
+# checks that CI runs on every landing, for release 1.0 and for the 1.1 and 1.2 ECOs
 test:
 	status=0; \
 	signoff run $(CONFIG) -j $(JOBS) --only lock,design,bench,coverage,mutants --out build/signoff/test || status=1; \
 	$(MAKE) eco-test || status=1; \
+	$(MAKE) gate-test || status=1; \
 	exit $$status
 
 # reorder protocol models, outside CI
@@ -34,6 +35,10 @@ xcheck:
 
 include flow/flow.mk
 include eco/ahb_error/eco.mk
+include eco/sram_clock_gate/eco.mk
+
+# the 1.1 views go beside the 1.2 ones
+ECO_HANDOFF := build/handoff_1_1
 
 # CI stops after global placement and scan stitching, and judges that database
 CI_DB := $(FLOW_BUILD)/3_1_scan.odb
@@ -51,20 +56,57 @@ check-floorplan: $(CI_DB)
 check-slvt: $(CI_DB)
 	CHECK_DB=$(CI_DB) openroad -no_init -exit scripts/check_slvt.tcl
 
-# release 1.1 views, from the ECO database
-.PHONY: handoff
-handoff: eco-handoff
+# release 1.2 views, and the earlier ones under their own targets
+.PHONY: handoff handoff-1.1
+handoff: gate-handoff
 
-# Every stage of 1.0 and of the ECO from a clean checkout, then both
-# sign-offs and both sets of own checks. Each runs even when an earlier one
-# fails, and make fails at the end.
-signoff: final handoff-1.0 eco-final handoff
-	status=0; \
-	signoff run $(CONFIG) -j $(JOBS) --out build/signoff/dptun_rx || status=1; \
-	bash scripts/own_checks.sh $(FLOW_BUILD) || status=1; \
-	signoff run $(ECO_CONFIG) -j $(JOBS) --out $(ECO_SIGNOFF_OUT) || status=1; \
-	bash scripts/own_checks.sh $(ECO_BUILD) $(ECO_SRC)/rtl || status=1; \
-	exit $$status
+handoff-1.1: eco-handoff
+
+# Every stage of 1.0.1, the 1.1 ECO and the 1.2 ECO from a clean checkout,
+# then the three sign-offs and their own checks. Each release's sign-off
+# runs beside the next ECO's build, at SIGNOFF_JOBS threads beside the ECO's
+# eight. Each runs even when an earlier one fails, and make fails at the end.
+SIGNOFF_JOBS ?= 7
+SIGNOFF_STATUS := build/signoff/status
+
+signoff:
+	@mkdir -p $(SIGNOFF_STATUS) && rm -f $(SIGNOFF_STATUS)/*
+	$(MAKE) final handoff-1.0
+	-$(MAKE) -j 2 signoff-1.0 eco-final
+	-$(MAKE) -j 2 signoff-1.1-handoff gate-final-handoff
+	-$(MAKE) signoff-1.2
+	@status=0; for release in 1.0 1.1 1.2; do \
+	    result=$$(cat $(SIGNOFF_STATUS)/$$release 2>/dev/null || echo "not run"); \
+	    echo "signoff: release $$release $$result"; [ "$$result" = passed ] || status=1; \
+	done; exit $$status
+
+.PHONY: signoff-1.0 signoff-1.1 signoff-1.2 signoff-1.1-handoff gate-final-handoff
+signoff-1.1-handoff:
+	-$(MAKE) signoff-1.1
+	$(MAKE) handoff-1.1
+
+gate-final-handoff:
+	$(MAKE) gate-final
+	$(MAKE) handoff
+
+# sign-off and own checks of one release, its verdict in the status folder
+define release_signoff
+	@mkdir -p $(SIGNOFF_STATUS)
+	@status=0; \
+	signoff run $(1) -j $(SIGNOFF_JOBS) --out $(2) || status=1; \
+	bash scripts/own_checks.sh $(3) $(4) || status=1; \
+	$(if $(6),$(6) || status=1;) \
+	if [ $$status -eq 0 ]; then echo passed; else echo failed; fi > $(SIGNOFF_STATUS)/$(5)
+endef
+
+signoff-1.0:
+	$(call release_signoff,$(CONFIG),build/signoff/dptun_rx,$(FLOW_BUILD),rtl,1.0)
+
+signoff-1.1:
+	$(call release_signoff,$(ECO_CONFIG),$(ECO_SIGNOFF_OUT),$(ECO_BUILD),$(ECO_SRC)/rtl,1.1)
+
+signoff-1.2:
+	$(call release_signoff,$(GATE_CONFIG),$(GATE_SIGNOFF_OUT),$(GATE_BUILD),$(GATE_SRC)/rtl,1.2,$(GATE_ACTIVITY))
 
 # layout picture for the README
 layout-png: $(FLOW_BUILD)/6_final.odb

@@ -453,3 +453,126 @@ the 1.1 bench (``eco/ahb_error/tb.patch``) and of the 1.1 register unit bench
      - none
      - None needed.
      - The ECO configuration's sign-off.
+
+Review of the 1.2 macro clock gates
+-----------------------------------
+
+Before the 1.2 patch was written, its plan (the plan, Release 1.2) was
+reviewed in the same way by a reviewer new to it. The reviewer copied the
+three memory wrappers with the planned gates and ran them side by side with
+the 1.1 wrappers, each set behind its own BIST controller, comparing read
+data, fail bits and BIST results every cycle and the arrays at the end, over
+power-up, resets, dense, sparse and same-address traffic, reset in
+mid-traffic, BIST after traffic and ``test_en`` high and toggling (Icarus,
+four-state, six seeds, three with a stuck macro bit; Verilator, three seeds).
+Every run matched, and the gated edges equalled the cycles with the enable
+high. The reviewer also re-derived the trial's size choices and measured the
+free row space at each macro clock buffer and the enable timing on the 1.1
+placement with the gates inserted. Those benches and sessions are not part
+of the project. Scan observability, bist and shift timing, IR drop and the
+power arithmetic were reasoned, not run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 27 27
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - A BIST pass, and a BIST pass after traffic. Each March operation
+       sets one registered enable, so its edge passes and no other. The
+       plan said every macro is accessed every cycle, but the 128-word
+       macros get no operation at addresses 128 to 255.
+     - none
+     - The plan's sentence is corrected.
+     - ``test=bist``, ``test=bist_fail``.
+   * - G2
+     - The first access after each reset, and power-up. The first edge that
+       samples the reset still passes if an enable was 1, as in 1.1.
+     - none
+     - The plan's wording is corrected.
+     - ``test=resets``, ``test=bist``; gate-level simulation from random
+       and all-ones starts.
+   * - G3
+     - Back-to-back accesses and a same-cycle write and read of one register
+       file. The trial gave one register file's ``wclk`` and ``rclk``
+       different sizes, 3.3 ps apart at SS.
+     - none
+     - Both pins of a macro get the same size (``select.py``).
+     - ``test=workload``, ``test=lanes``, ``test=shapes``.
+   * - G4
+     - A read whose data is used cycles later. ``rd_out`` holds with no
+       edge, and only ``rdata_q`` reads it, the cycle after a read edge.
+     - none
+     - None needed.
+     - ``test=sdp``, ``test=audio``, ``test=ready``.
+   * - G5
+     - A gate stuck open changes no function, and scan cannot observe a
+       gate's enable input; only power sees it.
+     - minor
+     - Each gated pin's toggle rate in the workload's activity is checked
+       against its enable's share of cycles (``gate_activity.py``, part of
+       the 1.2 own checks).
+     - ``test=bist``, ``test=bist_fail`` (a gate stuck closed); the 1.2
+       own checks (stuck open).
+   * - G6
+     - The hold into ``u_jitter_mem_s2_a`` at FF has 4.8 ps above the
+       block's margin, so a 10 ps move is not allowed there in the late
+       direction. The slack table was func only, and 12 pins, not 11, moved
+       more than 5 ps in the trial.
+     - minor
+     - The plan states the bound; the record gives the macro slacks in
+       func, bist and shift.
+     - The 1.2 sign-off's timing; ``make gate-arrivals``.
+   * - G7
+     - The enable register's leaf is not under the gate's tap for 13 of the
+       24 gates, and each macro pair shares one enable register.
+     - minor
+     - The plan's argument is replaced by a direct check of every gate's
+       enable in each mode and corner (reviewer's estimate +314.7 ps setup
+       at SS, +102.0 ps hold at FF in func).
+     - The 1.2 sign-off's timing; ``make gate-arrivals``.
+   * - G8
+     - The DC sizes (2.592 um) do not fit in the buffer's free row at
+       ``u_reorder_mem_l0_hi``, ``u_reorder_mem_l0_lo`` and
+       ``u_sdp_store_s0``, so the first trial's numbers did not hold there.
+     - minor
+     - The trial places the gates first (widest size, every 1.1 cell
+       locked) and times every size in those sites on estimated wires; the
+       ECO uses the trial's sites.
+     - The record's arrival table after routing.
+   * - G9
+     - Register-file pins at 49 to 50 ps of slew at TT in the first trial,
+       on an optimistic wire.
+     - minor
+     - The placed trial measures the slew with the gates in their sites;
+       the record gives the routed slew of each pin.
+     - The 1.2 sign-off's electrical check; the record.
+   * - G10
+     - The macro models with a stopped clock hold their outputs; the kit's
+       views give only a minimum period, and the plan overstated what the
+       views show.
+     - none
+     - The plan's wording is corrected.
+     - The 1.2 sign-off's timing and gate-level simulation.
+   * - G11
+     - The power derivation checks out (47.8 mW for the macros, 81.6 mW in
+       all; the gates about 0.1 mW). The removed buffers were 0.55 mW in
+       the plan and 0.4 mW in the sign-off configuration's comment.
+     - none
+     - The comment is corrected.
+     - The 1.2 sign-off's power check.
+   * - G12
+     - Left out: the reorder unit bench needs ``test_en`` tied; nothing
+       compares 1.1 and 1.2 directly; the 1.2 IR figure no longer bounds
+       BIST mode; the current step when BIST starts is not analysed.
+     - minor
+     - ``eco/sram_clock_gate/unit.patch`` ties ``test_en`` in the reorder
+       unit bench. The plan states the IR and current-step limits. No
+       direct 1.1 against 1.2 bench is kept in the project, apart from the
+       1.1 bench passing on the 1.2 RTL.
+     - ``make gate-unit``; the 1.1 bench on the 1.2 RTL (``make
+       gate-test``).

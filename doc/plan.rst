@@ -185,3 +185,204 @@ sign-off tool adds these figures to the power that the macros' Liberty gives
 for their clock pins, so its drop is pessimistic by that much.
 
 .. include:: units/flow.rst
+
+Release 1.2: clock gates on the macro clock pins
+------------------------------------------------
+
+Release 1.2 is a power ECO on the 1.1 final database. The function stays
+exactly 1.1's: the 1.1 testbench runs unchanged on the patched RTL. The hub
+carries two instances of the block, and the dock's power budget counts both.
+
+Why. The kit's SRAM views charge 1.345 pJ on each rise and each fall of a
+macro clock pin, selected or not. In 1.1 each of the 24 macro clock pins
+toggles every cycle: 24 x 2.69 pJ x 1.25 GHz = 80.7 mW of run E's 156.3 mW
+(run E's sign-off, ``power/instances.tsv``: 80.74 mW of internal power on the
+18 macros, all of it on their clock pins). Every wrapper already registers
+its macro's enables one cycle ahead of the edge that uses them, so a clock
+gate on each pin, enabled by that pin's registered enable, passes exactly
+the edges on which the macro does something.
+
+Gates
+~~~~~
+
+================ ===== ====== ===================== ==================== =========================
+Wrapper          Count Pin    Gate (``clk_gate``)   Enable               Test input
+================ ===== ====== ===================== ==================== =========================
+sram_rf128x64    6     wclk   ``u_wclk_gate``       ``we_q``             ``test_en``
+sram_rf128x64    6     rclk   ``u_rclk_gate``       ``re_q``             ``test_en``
+sram_sp256x128   8     clk    ``u_clk_gate``        ``mem_ce`` (``ce_q``) ``test_en``
+sram_sp128x64    4     clk    ``u_clk_gate``        ``mem_ce`` (``ce_q``) ``test_en``
+================ ===== ====== ===================== ==================== =========================
+
+Each wrapper gains one input, ``test_en``, which the top drives from its
+existing ``test_en = test_mode | scan_en``, as for the 304 clock gates of
+1.0. The gate is the design's own ``clk_gate`` (an ICG: a latch open while
+the clock is low, ANDed with the clock). The enables and the wrappers'
+other registers stay as they are; ``sram_sp_regs`` is unchanged.
+
+Why exactly the access edges pass. At edge t the wrapper registers the
+collar's request (``we_q <= m_we``, ``re_q <= m_re``, ``ce_q <= m_we |
+m_re``), and at edge t + 1 the macro acts on it. The gate's latch is open
+while the clock is low between t and t + 1, so it holds ``we_q`` as it was
+after edge t, and edge t + 1 reaches the pin if and only if that value is 1.
+On an edge whose enable is 0 the macro does nothing. The register file
+neither writes nor reads, and the single-port memories neither write nor
+read, in the project's models (``tests/models``); the kit's views give only
+timing and power. Taking those edges away therefore changes nothing that
+the macro does.
+
+Between accesses. With no edge, ``rd_out`` (``rdata_out``) holds the last
+word read, as it already did in 1.1 over edges with the enable low. Nothing
+reads it there: the register file's ``rdata_q`` loads only when
+``rvalid_q``, which is ``re_q`` one cycle later, the cycle after the read
+edge; the single-port wrappers load ``rdata_q`` only when ``rcapture_q``,
+likewise the cycle after a read edge. The BIST compare reads ``rdata_q``.
+
+Memory BIST. The collar issues one operation a cycle to each macro during a
+March element (a read or a write on a register file, an access on a
+single-port memory), so the gate passes every edge that carries an
+operation, and the register file's two pins are gated apart: write
+operations clock ``wclk``, reads ``rclk``. The 128-word macros get no
+operation while the controller walks addresses 128 to 255, and their pins
+see no edge there. BIST after traffic: the enables are
+registered from the collar's multiplexer as in 1.1, so the state that
+traffic left in ``we_q``, ``re_q`` and ``ce_q`` lasts one cycle and gates
+only the edge that it belongs to. In ``bist`` mode the power is higher than
+in ``func``; it is not a sign-off figure.
+
+Scan. ``test_en`` is 1 in shift (``scan_en = 1``) and in every test-mode
+capture (``test_mode = 1``), so the gates pass every edge and the macros
+are clocked exactly as in 1.1 in both. The gates' latches hold no scan
+state; ``we_q``, ``re_q`` and ``ce_q`` stay scan flops in their chains. As
+for the 304 existing gates, a fault on a gate's enable input is not
+observable with ``test_en`` high.
+
+Resets. The enables reset to 0 synchronously with the wrapper's ``rst``
+(the core link reset), so from the second edge of a reset the gates stay closed and the macros
+get no edge; in 1.1 they got edges with the enables at 0, which did
+nothing. The first edge that samples the reset still passes if an enable
+was 1, and the access happens, as in 1.1. The first access after reset: the collar requests at cycle t,
+``we_q`` is 1 after edge t, and edge t + 1 writes, as in 1.1. ``hresetn``
+reaches no memory wrapper. Before the first reset the enables are unknown
+in simulation, and so is the gated clock; a macro model then sees an edge
+with an unknown enable, as it saw a real edge with an unknown enable in 1.1,
+and the bench judges no output before reset has acted.
+
+Macros with a stopped clock. The macros are static: the kit's views have a
+minimum period (157 ps) and no minimum clock rate, and the gated pin sees a
+subset of the clock's edges, each with the clock's own high phase, since the
+latch is closed while the clock is high.
+
+Cell, drive and place
+~~~~~~~~~~~~~~~~~~~~~
+
+Each gate takes the place of the macro's own clock buffer
+(``clkbuf_macro_*``, a ``BUFx16f`` beside the pin edge), on the buffer's
+input net, the parent of the leaf that clocks the macro's collar. The
+buffer and its net go. A register file's buffer drove both pins (50 fF);
+there each pin gets a gate of its own (25 fF each), the second in the
+nearest free site. Every other 1.1 cell keeps its place (locked through
+detailed placement), and the rest of the clock tree is unchanged.
+
+The drive is chosen by the arrival at the pin. A trial
+(``eco/sram_clock_gate/trial.tcl``) replaces every buffer by one gate a pin
+on the 1.1 final database, places the gates in the nearest free sites with
+every 1.1 cell locked (the widest size first, so that every size fits), and
+measures the early and late rise arrival and the slew at each pin for each
+size of the kit's ICG family (x2 to x5, x2p67DC to x8DC, in LVT, RVT and
+SLVT), one corner a session, on placement-estimated wires for 1.1 and for
+the trial alike. Every ICG's delay falls more from SS to FF than the
+``BUFx16f``'s, so a size that matches at SS arrives early at FF, and SLVT
+gates fall least. A first trial with the gates on the buffers' own
+locations found no size that holds every pin within 5 ps at both corners:
+the best sizes left 12 of the 24 pins 5.5 to 10.3 ps away, late at SS and
+early at FF. A register file's buffer drove both of its pins, 50 fF, and so
+arrived later than a single-port macro's, and matching that slower edge with
+a gate that drives one pin takes a gate whose SS to FF spread is wider still.
+
+The ECO takes, for each macro, one size for all of its pins (so that a
+register file's ``wclk`` and ``rclk`` stay matched), the one with the
+smallest worst change over the four arrivals (SS and FF, early and late) of
+those whose slew at every pin is at most 50 ps at TT, 10 ps inside
+sign-off's bound on register clock pins, and puts each gate in its trial
+site. The sizes and sites of the release run are in the 1.2 ECO's record.
+
+The paths into and out of the macros have room for such moves in 1.1 (run
+E's database, the sign-off SPEFs, func mode):
+
+=============================== ================== ==================
+Worst slack, 1.1, func          Into the macros    Out of the macros
+=============================== ================== ==================
+Setup, SS                       +273.9 ps          +383.0 ps
+Hold, SS                        +69.9 ps           +159.2 ps
+Hold, FF                        +9.8 ps            +159.7 ps
+=============================== ================== ==================
+
+An early macro clock at FF adds to the hold slack into the macro and takes
+from the hold out of it; a late one at SS adds to the setup into the macro
+and takes from the hold into it and the setup out of it. A move of 10 ps
+keeps every one of those above the block's own margins (+10 ps setup at SS,
++5 ps hold at FF) but one: the hold into ``u_jitter_mem_s2_a`` at FF has 4.8
+ps above the margin, so its clock must not arrive more than 4.8 ps later at
+FF. The record gives each pin's change after routing and these slacks in
+func, bist and shift.
+
+The enable reaches each gate on the net that drives the macro's own enable
+pin in 1.1 (``we_q`` to ``wen_in``, ``re_q`` to ``ren_in``, ``ce_q`` to
+``ce_in``), so the gate and the macro see one register. Synthesis merged the
+equal enable registers of each macro pair (``_lo`` and ``_hi``, ``_a`` and
+``_b``), so one enable net feeds two macro pins and two gates. The enable
+register's leaf is not always under the gate's tap, so the enable's setup
+and hold at the gate are checked directly, to every gate's ``ENA`` at SS and
+FF in func, bist and shift; with the gates inserted on the 1.1 placement and
+estimated wires they read at least +314.7 ps of setup at SS and +102.0 ps of
+hold at FF in func. The test input joins the ``test_en`` net of the nearest
+existing gate.
+
+Power
+~~~~~
+
+The workload is the same, and so are its accesses. Run E's activity gives
+the share of cycles with each registered enable high: 0.158 to 0.160 for
+each register file's ``wen_in`` and ``ren_in``, 0.0036 to 0.0041 for the six
+jitter memories of streams 0 to 2 and 0 for stream 3's two, and 0.0013 to
+0.0031 for the SDP stores. Each access costs one rise and one fall of one
+pin, 2.69 pJ:
+
+============================ ============ ============================
+Group (TT, workload)         Run E (1.1)  Expected 1.2
+============================ ============ ============================
+Reorder clock pins (12)      40.4 mW      6.4 mW
+Jitter clock pins (8)        26.9 mW      0.08 mW
+SDP store clock pins (4)     13.4 mW      0.02 mW
+Macros in all                122.1 mW     47.8 mW (of which 39.0 mW
+                                          is the specification's
+                                          fixed figure, 2.3 mW leakage)
+Clock network                14.0 mW      about 13.6 mW
+Sequential                   17.3 mW      17.3 mW
+Combinational                2.9 mW       2.9 mW
+Total                        156.3 mW     about 81.6 mW
+============================ ============ ============================
+
+The macro figures are estimates on the kit's typical-only SRAM view. All of
+the 74 mW saved on the macros rests on that view charging every clock edge
+of an unselected macro. The clock network's own change is the 18 buffers
+(0.55 mW in run E, with the switching of their pin loads) against 24 gates
+that see every clock edge at their input, about 0.1 mW by their Liberty,
+and pass about one edge in six, or fewer, to their 25 fF load.
+
+Memory BIST clocks the macros almost as often as 1.1 did, so the static IR
+drop of the 1.2 sign-off, taken at the func workload, no longer bounds BIST
+mode; 1.1's drop, on the same grid, does. The step in supply current when a
+BIST pass starts every macro in one cycle (about 74 mW) is not analysed.
+
+No functional test sees a gate that is stuck open, since the extra edges do
+nothing; only power does. So the record checks each gated pin's toggle rate
+in the workload's activity against its enable's share of cycles.
+
+ECO goals, set from this plan before the first ECO run: 24 cells added and
+a few repair buffers on the enable and test nets (at most 30), the 18
+buffers removed (at most 18), no cell moved, at most 350 nets routed again
+(the 24 new clock nets, the 18 buffer input nets, the 24 enable nets, the
+test nets, and the nets that touch a pin on a gcell line, 173 in 1.1's ECO),
+power at most 83.0 mW and macro power at most 48.5 mW.
