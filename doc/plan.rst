@@ -291,23 +291,32 @@ every 1.1 cell locked (the widest size first, so that every size fits), and
 measures the early and late rise arrival and the slew at each pin for each
 size of the kit's ICG family (x2 to x5, x2p67DC to x8DC, in LVT, RVT and
 SLVT), one corner a session, on placement-estimated wires for 1.1 and for
-the trial alike. Every ICG's delay falls more from SS to FF than the
-``BUFx16f``'s, so a size that matches at SS arrives early at FF, and SLVT
-gates fall least. A first trial with the gates on the buffers' own
-locations found no size that holds every pin within 5 ps at both corners:
-the best sizes left 12 of the 24 pins 5.5 to 10.3 ps away, late at SS and
-early at FF. A register file's buffer drove both of its pins, 50 fF, and so
-arrived later than a single-port macro's, and matching that slower edge with
-a gate that drives one pin takes a gate whose SS to FF spread is wider still.
-
-The ECO takes, for each macro, one size for all of its pins (so that a
-register file's ``wclk`` and ``rclk`` stay matched), the one with the
-smallest worst change over the four arrivals (SS and FF, early and late) of
-those whose slew at every pin is at most 50 ps at TT, 10 ps inside
+the trial alike. The ECO takes, for each macro, one size for all of its
+pins (so that a register file's ``wclk`` and ``rclk`` stay matched), the one
+with the smallest worst change over the four arrivals (SS and FF, early and
+late) of those whose slew at every pin is at most 50 ps at TT, 10 ps inside
 sign-off's bound on register clock pins, and puts each gate in its trial
-site. The sizes and sites of the release run are in the 1.2 ECO's record.
+site. On run E's database the trial chose:
 
-The paths into and out of the macros have room for such moves in 1.1 (run
+================ ============================= =============================
+Pins             Gates (SLVT)                  Change of arrival, trial
+================ ============================= =============================
+Jitter clk (8)   ICGx5p33DC, ICGx6p67DC,       SS -1.1 to +2.0 ps, FF -1.3
+                 ICGx8DC                       to +3.2 ps
+SDP store clk    ICGx5p33DC, ICGx6p67DC,       SS -2.0 to +2.0 ps, FF -2.1
+(4)              ICGx8DC                       to +2.0 ps
+Reorder wclk,    ICGx5                         SS +0.2 to +3.7 ps, FF -0.7
+rclk (12)                                      to +2.7 ps
+================ ============================= =============================
+
+A first trial, with the gates on the buffers' own locations and lumped
+loads on the new nets against 1.1's extracted wires, had found no size
+within 5 ps at both corners (12 pins 5.5 to 10.3 ps away, late at SS and
+early at FF). Part of that came from comparing two wire models, which the
+placed trial avoids. The routed change of each pin is in the 1.2 ECO's
+record.
+
+The paths into and out of the macros have room for moves of up to 10 ps in 1.1 (run
 E's database, the sign-off SPEFs, func mode):
 
 =============================== ================== ==================

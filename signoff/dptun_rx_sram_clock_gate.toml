@@ -14,12 +14,30 @@ odb = "$flow/6_final.odb"
 gds = "$flow/6_final.gds"
 
 # The ECO starts from the 1.1 final database. Every 1.1 cell keeps its place,
-# its pins and its clock, except the macro clock buffers that the gates
-# replace and the gates themselves.
+# its pins and its clock, except the macros, whose clocks now come through
+# the gates, the macro clock buffers that the gates replace, and the gates.
 [frozen]
 start = "build/eco/ahb_error/flow/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 except = [
+    "u_jitter_mem_s0_a.u_macro",
+    "u_jitter_mem_s0_b.u_macro",
+    "u_jitter_mem_s1_a.u_macro",
+    "u_jitter_mem_s1_b.u_macro",
+    "u_jitter_mem_s2_a.u_macro",
+    "u_jitter_mem_s2_b.u_macro",
+    "u_jitter_mem_s3_a.u_macro",
+    "u_jitter_mem_s3_b.u_macro",
+    "u_reorder_mem_l0_hi.u_macro",
+    "u_reorder_mem_l0_lo.u_macro",
+    "u_reorder_mem_l1_hi.u_macro",
+    "u_reorder_mem_l1_lo.u_macro",
+    "u_reorder_mem_l2_hi.u_macro",
+    "u_reorder_mem_l2_lo.u_macro",
+    "u_sdp_store_s0.u_macro",
+    "u_sdp_store_s1.u_macro",
+    "u_sdp_store_s2.u_macro",
+    "u_sdp_store_s3.u_macro",
     "clkbuf_macro_u_jitter_mem_s0_a_u_macro",
     "clkbuf_macro_u_jitter_mem_s0_b_u_macro",
     "clkbuf_macro_u_jitter_mem_s1_a_u_macro",
@@ -63,7 +81,7 @@ except = [
     "u_sdp_store_s2.u_clk_gate.u_icg",
     "u_sdp_store_s3.u_clk_gate.u_icg",
 ]
-reason = "each macro's clock buffer (clkbuf_macro_*) is removed, and a clock gate a macro clock pin stands in its place on the buffer's input net, enabled by the wrapper's registered enable"
+reason = "each macro's clock buffer (clkbuf_macro_*) is removed, and a clock gate a macro clock pin stands in its place on the buffer's input net, enabled by the wrapper's registered enable, so the 18 macros are clocked through the new gates"
 
 # Size of the change, set from the plan (doc/plan.rst, release 1.2): the 24
 # gates and a few repair buffers on the enable and test nets, the 18 buffers,
@@ -124,15 +142,7 @@ module = "audio_unit"
 reason = "unchanged since release 1.0, judged by the 1.0 configuration's mutants"
 
 [[mutants.keep]]
-module = "cfg_sync"
-reason = "unchanged since release 1.0, judged by the 1.0 configuration's mutants"
-
-[[mutants.keep]]
 module = "clk_gate"
-reason = "unchanged since release 1.0, judged by the 1.0 configuration's mutants"
-
-[[mutants.keep]]
-module = "core_counters"
 reason = "unchanged since release 1.0, judged by the 1.0 configuration's mutants"
 
 [[mutants.keep]]
@@ -172,15 +182,7 @@ module = "sram_sp_regs"
 reason = "unchanged since release 1.0, judged by the 1.0 configuration's mutants"
 
 [[mutants.keep]]
-module = "status_sync"
-reason = "unchanged since release 1.0, judged by the 1.0 configuration's mutants"
-
-[[mutants.keep]]
 module = "strip_align"
-reason = "unchanged since release 1.0, judged by the 1.0 configuration's mutants"
-
-[[mutants.keep]]
-module = "sync_2ff"
 reason = "unchanged since release 1.0, judged by the 1.0 configuration's mutants"
 
 # modes

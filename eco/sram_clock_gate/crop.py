@@ -12,7 +12,7 @@ import klayout.lay as klay
 
 start_def, eco_def, png_stem = sys.argv[1:4]
 macros = sys.argv[4:] or ["u_reorder_mem_l1_hi", "u_jitter_mem_s1_a"]
-margin = 5.0
+margin = 8.0
 width = 500
 
 
