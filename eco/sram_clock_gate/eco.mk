@@ -84,34 +84,10 @@ $(GATE_BUILD)/5_5_eco.odb: $(GATE_BUILD)/stamps/eco.md5
 $(GATE_BUILD)/scan_chains.txt: $(ECO_BUILD)/6_final.odb
 	cp $(ECO_BUILD)/scan_chains.txt $@
 
-# Where a macro clock pin moved more than this against 1.1 on the routed
-# wires, the trim stage tries the other gate sizes in the gate's site.
-GATE_TRIM_BOUND_PS := 5
-
-# the 1.1 arrivals at the macro clock pins, on 1.1's extracted wires
-$(eval $(call gate_stamp,base,$(GATE_START) $(GATE_BUILD)/start.spef eco/sram_clock_gate/base.tcl $(FLOW_LIB) constraints/func.sdc))
-$(GATE_BUILD)/base.tcl: $(GATE_BUILD)/stamps/base.md5
-	@set -o pipefail; BASE_DB=$(GATE_START) BASE_SPEF=$(GATE_BUILD)/start.spef BASE_OUT=$@ \
-	    $(GATE_RUN) eco/sram_clock_gate/base.tcl 2>&1 | tee $(GATE_BUILD)/logs/base.log
-
-# the routed ECO's wires, extracted in a session of their own
-$(eval $(call gate_stamp,trim_extract,$(GATE_BUILD)/5_5_eco.odb eco/ahb_error/extract.tcl $(FLOW_LIB)))
-$(GATE_BUILD)/trim/start.spef: $(GATE_BUILD)/stamps/trim_extract.md5
-	@mkdir -p $(GATE_BUILD)/trim
-	@set -o pipefail; ECO_START=$(GATE_BUILD)/5_5_eco.odb /usr/bin/time -f "gate: trim extract took %e s" \
-	    env FLOW_BUILD=$(GATE_BUILD)/trim $(OPENROAD) -no_init -threads $(FLOW_THREADS) -exit eco/ahb_error/extract.tcl 2>&1 | tee $(GATE_BUILD)/logs/trim_extract.log
-
-# gate sizes trimmed on the routed wires
-$(eval $(call gate_stamp,trim,$(GATE_BUILD)/5_5_eco.odb $(GATE_BUILD)/trim/start.spef $(GATE_BUILD)/base.tcl eco/sram_clock_gate/trim.tcl $(FLOW_LIB) constraints/func.sdc,$(GATE_TRIM_BOUND_PS)))
-$(GATE_BUILD)/5_6_trim.odb: $(GATE_BUILD)/stamps/trim.md5
-	@set -o pipefail; TRIM_DB=$(GATE_BUILD)/5_5_eco.odb TRIM_SPEF=$(GATE_BUILD)/trim/start.spef TRIM_BASE=$(GATE_BUILD)/base.tcl \
-	    TRIM_BOUND_PS=$(GATE_TRIM_BOUND_PS) /usr/bin/time -f "gate: trim took %e s" \
-	    $(GATE_RUN) eco/sram_clock_gate/trim.tcl 2>&1 | tee $(GATE_BUILD)/logs/trim.log
-
 # final database, netlist and GDS with the flow's own scripts
-$(eval $(call gate_stamp,final,$(GATE_BUILD)/5_6_trim.odb flow/final.tcl $(FLOW_LIB)))
+$(eval $(call gate_stamp,final,$(GATE_BUILD)/5_5_eco.odb flow/final.tcl $(FLOW_LIB)))
 $(GATE_BUILD)/6_final.odb: $(GATE_BUILD)/stamps/final.md5 $(GATE_BUILD)/scan_chains.txt
-	@set -o pipefail; FLOW_FINAL_FROM=5_6_trim /usr/bin/time -f "gate: final took %e s" \
+	@set -o pipefail; FLOW_FINAL_FROM=5_5_eco /usr/bin/time -f "gate: final took %e s" \
 	    $(GATE_RUN) flow/final.tcl 2>&1 | tee $(GATE_BUILD)/logs/final.log
 
 $(eval $(call gate_stamp,gds,$(GATE_BUILD)/6_final.odb flow/stream.sh flow/paths.tcl flow/setup.tcl))
