@@ -483,3 +483,17 @@ clock slew equal 1.0.1's to the first decimal (156.3 mW, 2.36% and 2.58%,
 now holds 1,408. Use the 1.1 netlist, SPEF, scan description and timing
 views together with the 1.1 GDS; the 1.0.1 views stay buildable with ``make
 handoff-1.0``.
+
+Release 1.2
+-----------
+
+Release 1.2 gates the 24 macro clock pins by the wrappers' registered
+enables, as a power ECO on the 1.1 database (``runs/eco_sram_clock_gate.rst``).
+Nothing changes at the ports, in the LEF or in the register map. On the
+workload the block draws 81.7 mW against 1.1's 156.3 mW (run G1, estimates
+on the kit's typical-only SRAM views), so the two instances of the hub save
+about 149 mW; memory BIST clocks the macros almost as 1.1 did, and its power
+and IR drop are still bounded by 1.1's figures. Release 1.2 is not signed
+off yet: its hold at FF into ``u_reorder_mem_l2_lo`` is +4.1 ps against the
+block's +5 ps margin, and its whole sign-off and clean ``make signoff`` are
+open. Until then use the 1.1 views (``make handoff-1.1``).

@@ -309,3 +309,16 @@ typical-only timing view are estimates.
      - ``release.rst``, ``repeat.rst``: SIGNOFF PASS 29 and 30, records 19
        of 19, own checks 7 of 7 each; every DEF and netlist equal to runs R
        and E; ``--release`` SIGNOFF PASS on both databases
+   * - run G1
+     - 3178047
+     - ``make gate-final``, the release 1.2 ECO on run E's 1.1 databases,
+       8 threads
+     - +17.2 (sign-off, SS)
+     - 0
+     - +4.1 (FF)
+     - 0
+     - 0
+     - 16,736
+     - ``eco_sram_clock_gate.rst``: 24 gates added, 18 buffers removed,
+       165 nets rerouted; power 81.7 mW against 156.3; sign-off FAIL on
+       frozen (configuration fixed since), mutants pending

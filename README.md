@@ -184,6 +184,31 @@ Release 1.1 has nothing open of its own; the items open since 1.0.1 (clock
 insertion delay, first-bytes latency behind a truncated packet) and the
 bench gaps E10 and E11 stay as listed under Known limits.
 
+## Release 1.2
+
+Release 1.2 puts a clock gate (the design's `clk_gate`) on each of the 24
+macro clock pins, enabled by the wrapper's registered enable, so that a
+macro's clock pins see only the edges that access it. The function is 1.1's:
+the 1.1 bench passes on the patched RTL unchanged. It is a power ECO on the
+1.1 final database: `eco/sram_clock_gate/` holds the RTL patch, the reorder
+unit bench patch, the gate trial and the ECO script, and its sign-off
+configuration is `signoff/dptun_rx_sram_clock_gate.toml`. The plan (the
+plan, Release 1.2) was reviewed before the patch was written
+(`doc/design_review.rst`, Review of the 1.2 macro clock gates). `make
+signoff` now builds and signs off 1.0.1, 1.1 and 1.2; `make handoff` writes
+the 1.2 views, `make handoff-1.1` and `make handoff-1.0` the earlier ones.
+
+| Target | Specification | Measured | Commit, run | State |
+|---|---|---|---|---|
+| Workload power | as the plan derives: at most 83.0 mW, macros at most 48.5 mW | 81.7 mW against 156.3 mW in 1.1; macros 47.9 mW against 122.1 mW (estimates) | 3178047, run G1 (`runs/eco_sram_clock_gate.rst`) | met |
+| Static IR drop | at most 3% per rail | VDD 1.13%, VSS 1.19% (estimate, func workload) | 3178047, run G1 | met |
+| Size of the change | added at most 30, removed at most 18, moved 0, rerouted at most 350 | 24, 18, 0, 165 | 3178047, run G1 | met |
+| Macro clock arrival | within 5 ps of 1.1 at SS and FF | 21 of 24 pins; `u_reorder_mem_l2_lo` +9 to +11.5 ps, `u_jitter_mem_s0_a` +7.1 ps late at FF | 3178047, run G1 | open |
+| Setup SS; hold FF | own margins +10 and +5 ps | +17.2 ps; +4.1 ps on `u_reorder_mem_l2_lo` | 3178047, run G1 | hold open |
+| Whole sign-off | SIGNOFF PASS | SIGNOFF FAIL, 27 passed: `frozen` (the macros were not yet exceptions, fixed in 1830b21, not rerun); mutants 25 of 30 and 12 of 20, on the pending list with a `tool:` reason | 3178047, run G1 | open |
+| Bench, coverage of the patched RTL | 1.1 bench unchanged, 90% | 12 of 12 runs, also on both netlists; 100% lines, 99.70% branches | 3178047, run G1 | met |
+| Clean `make signoff` of all three | at most 5 hours | not run | | open |
+
 ## Known limits
 
 - A video packet behind a truncated packet on the same lane leaves later than
