@@ -243,7 +243,7 @@ which is the project's sign-off. rumur (a Debian package) is needed only for
 
 | Command | What it does |
 |---|---|
-| `make test` | The test command: `signoff run --only lock,design,bench,coverage,mutants` of the 1.0.1 configuration, then `make eco-test`, the same checks of the 1.1 ECO configuration on the patched copy |
+| `make test` | The test command: `signoff run --only lock,design,bench,coverage,mutants` of the 1.0.1 configuration, then `make eco-test` and `make gate-test`, the same checks of the 1.1 and 1.2 configurations on their patched copies |
 | `make place` | Synthesis, floorplan, pins, taps, power grid, scan swap, global placement, scan stitch, repair and detailed placement, with timing reports by mode and the floorplan checks |
 | `make early` | `signoff run --early` on the placed database |
 | `make check-floorplan`, `make check-slvt`, `make xcheck` | Own checks: floorplan and scan targets, SLVT share, four-state simulation after reset |
@@ -251,14 +251,15 @@ which is the project's sign-off. rumur (a Debian package) is needed only for
 | `make model` | Murphi models of the reorder protocol (outside CI) |
 | `make cts route final` | Clock tree, routing, fill, the ECO stage, final database and GDS |
 | `make eco` | The ECO stage alone: repairs on the routed, filled database with its own extraction, incremental route and fill (`5_4_eco.odb`) |
-| `make handoff` | Release 1.1: GDS, LEF, Liberty, netlist, SPEF, SDC, scan, BIST and pin views of the ECO database in `build/handoff/`, with the LEF and pin-list checks |
-| `make handoff-1.0` | The same views of release 1.0.1 in `build/handoff_1_0/` |
+| `make handoff` | Release 1.2: GDS, LEF, Liberty, netlist, SPEF, SDC, scan, BIST and pin views of the 1.2 ECO database in `build/handoff/`, with the LEF and pin-list checks |
+| `make handoff-1.1`, `make handoff-1.0` | The same views of releases 1.1 and 1.0.1 in `build/handoff_1_1/` and `build/handoff_1_0/` |
 | `make check-lef`, `make check-west-pins` | The hand-off's LEF against the database, and its west pin list against the interface specification |
 | `make layout-png` | The README's layout picture from the final database |
 | `make eco-src`, `make eco-unit` | The patched copy of RTL and benches; the unit benches on it |
 | `make eco-final` | Release 1.1: synthesis of the patched RTL, the cones, extraction of the 1.0.1 wires, the ECO script, final database, GDS and timing reports in `build/eco/ahb_error/flow/` |
 | `make eco-crop` | The picture of the change in `runs/eco_ahb_error.png` |
-| `make signoff` | Every stage of 1.0.1 and of the ECO from a clean checkout, then the full `signoff run` and the own checks (`scripts/own_checks.sh`: floorplan, SLVT, scan, scan simulation, clock report at SS and FF, xcheck) of each. Every check runs even when an earlier one fails, and make fails at the end if anything failed |
+| `make gate-src`, `make gate-unit`, `make gate-final`, `make gate-crop`, `make gate-arrivals` | Release 1.2: the patched copy and its unit benches; synthesis, gate trial, ECO, final database, GDS and reports in `build/eco/sram_clock_gate/flow/`; the crops in `runs/`; macro clock arrivals and macro path slacks of 1.1 and 1.2 after both sign-offs |
+| `make signoff` | Every stage of 1.0.1, the 1.1 ECO and the 1.2 ECO from a clean checkout, each release's sign-off beside the next ECO's build, then the full `signoff run` and the own checks (`scripts/own_checks.sh`: floorplan, SLVT, scan, scan simulation, clock report at SS and FF, xcheck) of each, and for 1.2 the per-pin toggle check of the gates (`gate_activity.py`). Every check runs even when an earlier one fails, and make fails at the end if anything failed. The three-release form has not run yet |
 
 `build/` may be a link to a cache folder; every result is rebuilt from the
 committed files. CI runs `.ci/run`.
