@@ -385,6 +385,19 @@ drop of the 1.2 sign-off, taken at the func workload, no longer bounds BIST
 mode; 1.1's drop, on the same grid, does. The step in supply current when a
 BIST pass starts every macro in one cycle (about 74 mW) is not analysed.
 
+Hold stage. Where a gate moves its pin's clock later than the paths into
+the macro allow, the ECO keeps the block's margin on the data side, not on
+the clock: ``eco/sram_clock_gate/hold.tcl`` reads the routed ECO database
+with its own extracted wires at the fast corner alone and puts one delay cell
+(the flow's smallest hold cell that lifts the pin 3 ps over the target) ahead
+of each macro input whose hold slack lies below 6 ps, the +5 ps margin and
+1 ps more. Every other cell stays locked, and only the new cells' nets and
+the nets that straddle a gcell line over their own pins are routed again. The
+cell count is bounded by the goal below (30 cells, of which the gates take
+24), and the stage stops with an error if more pins need a cell. The setup
+into the macros (+273.9 ps at SS in 1.1) takes the cell's delay with room to
+spare.
+
 No functional test sees a gate that is stuck open, since the extra edges do
 nothing; only power does. So the record checks each gated pin's toggle rate
 in the workload's activity against its enable's share of cycles.

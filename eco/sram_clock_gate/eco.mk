@@ -84,10 +84,32 @@ $(GATE_BUILD)/5_5_eco.odb: $(GATE_BUILD)/stamps/eco.md5
 $(GATE_BUILD)/scan_chains.txt: $(ECO_BUILD)/6_final.odb
 	cp $(ECO_BUILD)/scan_chains.txt $@
 
+# Hold into the gated macros (hold.tcl): the routed ECO's wires, extracted in
+# a session of their own, then a delay cell ahead of each macro input whose
+# hold slack at the fast corner lies below the target. The target is the
+# block's own hold margin at sign-off, 5 ps, and 1 ps more; the cells_added
+# goal of 30 leaves 6 cells beside the 24 gates.
+GATE_HOLD := $(GATE_BUILD)/hold
+GATE_HOLD_TARGET_PS := 6
+GATE_HOLD_MAX_CELLS := 6
+
+$(eval $(call gate_stamp,hold_extract,$(GATE_BUILD)/5_5_eco.odb eco/ahb_error/extract.tcl $(FLOW_LIB)))
+$(GATE_HOLD)/start.spef: $(GATE_BUILD)/stamps/hold_extract.md5
+	@mkdir -p $(GATE_HOLD) $(GATE_BUILD)/logs
+	@set -o pipefail; ECO_START=$(GATE_BUILD)/5_5_eco.odb FLOW_BUILD=$(GATE_HOLD) /usr/bin/time -f "gate: hold extract took %e s" \
+	    $(OPENROAD) -no_init -threads $(FLOW_THREADS) -exit eco/ahb_error/extract.tcl 2>&1 | tee $(GATE_BUILD)/logs/hold_extract.log
+
+$(eval $(call gate_stamp,hold,$(GATE_BUILD)/5_5_eco.odb $(GATE_HOLD)/start.spef eco/sram_clock_gate/hold.tcl eco/sram_clock_gate/straddle.tcl $(FLOW_LIB) $(FLOW_SDC),$(GATE_HOLD_TARGET_PS) $(GATE_HOLD_MAX_CELLS)))
+$(GATE_BUILD)/5_6_hold.odb: $(GATE_BUILD)/stamps/hold.md5
+	@mkdir -p $(GATE_BUILD)/logs
+	@set -o pipefail; HOLD_START=$(GATE_BUILD)/5_5_eco.odb HOLD_SPEF=$(GATE_HOLD)/start.spef HOLD_TARGET_PS=$(GATE_HOLD_TARGET_PS) \
+	    HOLD_MAX_CELLS=$(GATE_HOLD_MAX_CELLS) /usr/bin/time -f "gate: hold took %e s" \
+	    $(GATE_RUN) eco/sram_clock_gate/hold.tcl 2>&1 | tee $(GATE_BUILD)/logs/hold.log
+
 # final database, netlist and GDS with the flow's own scripts
-$(eval $(call gate_stamp,final,$(GATE_BUILD)/5_5_eco.odb flow/final.tcl $(FLOW_LIB)))
+$(eval $(call gate_stamp,final,$(GATE_BUILD)/5_6_hold.odb flow/final.tcl $(FLOW_LIB)))
 $(GATE_BUILD)/6_final.odb: $(GATE_BUILD)/stamps/final.md5 $(GATE_BUILD)/scan_chains.txt
-	@set -o pipefail; FLOW_FINAL_FROM=5_5_eco /usr/bin/time -f "gate: final took %e s" \
+	@set -o pipefail; FLOW_FINAL_FROM=5_6_hold /usr/bin/time -f "gate: final took %e s" \
 	    $(GATE_RUN) flow/final.tcl 2>&1 | tee $(GATE_BUILD)/logs/final.log
 
 $(eval $(call gate_stamp,gds,$(GATE_BUILD)/6_final.odb flow/stream.sh flow/paths.tcl flow/setup.tcl))

@@ -259,7 +259,7 @@ which is the project's sign-off. rumur (a Debian package) is needed only for
 | `make eco-final` | Release 1.1: synthesis of the patched RTL, the cones, extraction of the 1.0.1 wires, the ECO script, final database, GDS and timing reports in `build/eco/ahb_error/flow/` |
 | `make eco-crop` | The picture of the change in `runs/eco_ahb_error.png` |
 | `make gate-src`, `make gate-unit`, `make gate-final`, `make gate-crop`, `make gate-arrivals` | Release 1.2: the patched copy and its unit benches; synthesis, gate trial, ECO, final database, GDS and reports in `build/eco/sram_clock_gate/flow/`; the crops in `runs/`; macro clock arrivals and macro path slacks of 1.1 and 1.2 after both sign-offs |
-| `make signoff` | Every stage of 1.0.1, the 1.1 ECO and the 1.2 ECO from a clean checkout, each release's sign-off beside the next ECO's build, then the full `signoff run` and the own checks (`scripts/own_checks.sh`: floorplan, SLVT, scan, scan simulation, clock report at SS and FF, xcheck) of each, and for 1.2 the per-pin toggle check of the gates (`gate_activity.py`). Every check runs even when an earlier one fails, and make fails at the end if anything failed. The three-release form has not run yet |
+| `make signoff` | Every stage of 1.0.1, the 1.1 ECO and the 1.2 ECO from a clean checkout; the 1.0.1 sign-off runs beside the two ECO builds and their hand-offs, and the 1.1 and 1.2 sign-offs side by side. A sign-off is the full `signoff run` and the own checks (`scripts/own_checks.sh`: floorplan, SLVT, scan, scan simulation, clock report at SS and FF, xcheck), and for 1.2 the per-pin toggle check of the gates (`gate_activity.py`). Every check runs even when an earlier one fails, and make fails at the end if anything failed. The three-release form has not run yet |
 
 `build/` may be a link to a cache folder; every result is rebuilt from the
 committed files. CI runs `.ci/run`.
