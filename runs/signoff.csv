@@ -33,3 +33,20 @@ dptun_rx_ahb_error,setup_slack_ns,0.017933
 dptun_rx_ahb_error,synth_cells,86478
 dptun_rx_ahb_error,timed_endpoints,143220
 dptun_rx_ahb_error,wire_length_um,696037
+dptun_rx_sram_clock_gate,bench_bist_cycles,2571
+dptun_rx_sram_clock_gate,bench_egress_peak_bits_per_cycle,128
+dptun_rx_sram_clock_gate,bench_first_bytes_latency_cycles,10
+dptun_rx_sram_clock_gate,bench_lane_bits_per_cycle,96
+dptun_rx_sram_clock_gate,cell_area_um2,16736.5
+dptun_rx_sram_clock_gate,core_area_um2,50128.1
+dptun_rx_sram_clock_gate,die_area_um2,52121.3
+dptun_rx_sram_clock_gate,excepted_endpoints,9145
+dptun_rx_sram_clock_gate,exceptions,17
+dptun_rx_sram_clock_gate,hold_slack_ns,0.005078
+dptun_rx_sram_clock_gate,max_delays_ns,12.6
+dptun_rx_sram_clock_gate,period_ns,0.8
+dptun_rx_sram_clock_gate,power_mw,81.6703
+dptun_rx_sram_clock_gate,setup_slack_ns,0.017193
+dptun_rx_sram_clock_gate,synth_cells,86564
+dptun_rx_sram_clock_gate,timed_endpoints,143292
+dptun_rx_sram_clock_gate,wire_length_um,696515
