@@ -88,11 +88,13 @@ eco-builds:
 	$(MAKE) gate-final
 	$(MAKE) handoff
 
-# sign-off and own checks of one release, its verdict in the status folder
+# sign-off and own checks of one release, its verdict in the status folder:
+# passed only with SIGNOFF PASS (an open item exits 0) and every own check
 define release_signoff
 	@mkdir -p $(SIGNOFF_STATUS)
-	@status=0; \
-	signoff run $(1) -j $(SIGNOFF_JOBS) --out $(2) || status=1; \
+	@status=0; set -o pipefail; \
+	signoff run $(1) -j $(SIGNOFF_JOBS) --out $(2) 2>&1 | tee $(2).log || status=1; \
+	tail -n 1 $(2).log | grep -q '^SIGNOFF PASS' || status=1; \
 	bash scripts/own_checks.sh $(3) $(4) || status=1; \
 	$(if $(6),$(6) || status=1;) \
 	if [ $$status -eq 0 ]; then echo passed; else echo failed; fi > $(SIGNOFF_STATUS)/$(5)
@@ -105,7 +107,7 @@ signoff-1.1:
 	$(call release_signoff,$(ECO_CONFIG),$(ECO_SIGNOFF_OUT),$(ECO_BUILD),$(ECO_SRC)/rtl,1.1)
 
 signoff-1.2:
-	$(call release_signoff,$(GATE_CONFIG),$(GATE_SIGNOFF_OUT),$(GATE_BUILD),$(GATE_SRC)/rtl,1.2,$(GATE_ACTIVITY))
+	$(call release_signoff,$(GATE_CONFIG),$(GATE_SIGNOFF_OUT),$(GATE_BUILD),$(GATE_SRC)/rtl,1.2,$(GATE_ACTIVITY) || status=1; $(GATE_SURVIVORS))
 
 # layout picture for the README
 layout-png: $(FLOW_BUILD)/6_final.odb

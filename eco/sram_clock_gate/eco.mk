@@ -148,6 +148,17 @@ GATE_ACTIVITY = python3 eco/sram_clock_gate/gate_activity.py $(GATE_SIGNOFF_OUT)
 gate-activity:
 	$(GATE_ACTIVITY)
 
+# Stand-in for the sign-off's analysis of the mutant survivors
+# (signoff/pending): each survivor's change in a copy of the patched RTL, and
+# the twelve bench runs with an observer of every macro access and every
+# wrapper output, against the unchanged design's (survivors.py).
+GATE_SURVIVORS = python3 eco/sram_clock_gate/survivors.py $(GATE_SRC) $(GATE_SIGNOFF_OUT)/mutants/mutants.csv \
+    $(GATE_DIR)/survivors --jobs $(JOBS)
+
+.PHONY: gate-survivors
+gate-survivors: $(GATE_SRC)/design.json
+	$(GATE_SURVIVORS)
+
 # picture of the cells around one reorder and one jitter macro, for runs/
 gate-crop: $(ECO_BUILD)/6_final.odb $(GATE_BUILD)/6_final.odb
 	$${PYTHON_EXE:-python3} eco/sram_clock_gate/crop.py $(ECO_BUILD)/6_final.def $(GATE_BUILD)/6_final.def runs/eco_sram_clock_gate
