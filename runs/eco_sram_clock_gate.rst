@@ -96,12 +96,99 @@ check sees: after it the hold fell to +3.4 ps and the SS setup to +14.9 ps.
 The stage was taken out again (c75cec9). Its first run also stopped with
 DRT-1231 until it rerouted the nets that touch a pin on a gcell line.
 
+Hold stage and run G2
+---------------------
+
+The later clock of ``u_reorder_mem_l2_lo`` comes from the 1.1 tree: its
+clock buffer hung on the tap ``clkbuf_6_59__f_clk_core_regs`` at (82.0,
+236.2), about 60 um of wire from the pin edge at the macro's north-east
+corner, where the neighbour ``u_reorder_mem_l2_hi`` has its tap 16 um away.
+On run G1's FF SPEF, in the hold path's late clock, the tap buffer's output
+arrives 1.3 ps later than in 1.1 (two gate inputs where one buffer input
+was), and the stretch from there to the pin 9.3 ps later: the ICGx5 with
+the rerouted tap branch took 51.1 ps where the BUFx16f with 1.1's branch took
+39.7 ps. The same gate beside ``u_reorder_mem_l2_hi``, 16 um from its tap,
+takes 31.1 ps against its buffer's 25.7 ps.
+
+Since the pin cannot keep its 1.1 arrival with the gate in the buffer's
+place, the margin is kept on the data side by a scripted stage on the routed
+ECO database (``eco/sram_clock_gate/hold.tcl``, after a session that
+extracts the ECO's wires; the plan, Release 1.2, Hold stage). Run G2 is
+``make gate-final`` at b696413 in the 1.2 checkout, 8 threads, on run G1's
+``5_5_eco.odb``, which the unchanged scripts rebuild byte for byte. Stage
+times (s): extraction 37, hold stage 1,063, final 90, GDS 11. From its log::
+
+    hold: 5 macro inputs below 6 ps at the fast corner
+    hold: u_reorder_mem_l2_lo.u_macro/waddr_in[2] 4.11 ps, hold_macro_0 (HB1xp67_ASAP7_75t_L) ahead of it, 21.70 ps with pin loads only
+    hold: u_reorder_mem_l2_lo.u_macro/wdata_in[22] 4.46 ps, hold_macro_1 (HB1xp67_ASAP7_75t_L) ahead of it, 19.73 ps with pin loads only
+    hold: u_reorder_mem_l2_lo.u_macro/wdata_in[18] 4.80 ps, hold_macro_2 (HB1xp67_ASAP7_75t_L) ahead of it, 19.62 ps with pin loads only
+    hold: u_reorder_mem_l2_lo.u_macro/wdata_in[21] 5.31 ps, hold_macro_3 (HB1xp67_ASAP7_75t_L) ahead of it, 19.68 ps with pin loads only
+    hold: u_reorder_mem_l2_lo.u_macro/waddr_in[3] 5.32 ps, hold_macro_4 (HB1xp67_ASAP7_75t_L) ahead of it, 23.35 ps with pin loads only
+    hold: 5 cells added, 0 removed
+    hold: 10 nets to route again, and 154 that touch a pin on a gcell line or in two gcells
+    hold: 0 violations after detailed route
+
+The stage's slacks on its own extraction equal the sign-off's on run G1 to
+0.01 ps. ``signoff run ... --only frozen,goals,parasitics,slack,equiv`` and
+``--record --only bench,size,placement,routing,power,slack,constrained,exceptions``
+on run G2 passed every check that they ran (goals could judge only the
+frozen figures there): 29 cells added, 18 removed, 0 moved or resized, 184
+nets rerouted; setup +17.2 ps at SS and hold +5.1 ps at FF in func, bist and
+shift, the hold now on the 1.0 path into
+``u_sdp.g_stream[0].u_fifo.g_entry[0].unit_q[64]``, as in 1.0.1 and 1.1;
+power 81.67 mW, macros 47.89 mW; wire length 696,515 um. Its figures are the
+1.2 rows of ``runs/signoff.csv``. The remaining checks but the mutants
+(``--only lock,design,coverage,gatesim,rtl,structure,crossings,macros,grid,antenna,ir,drc,lvs,corners,clocks,electrical,sdc``,
+run beside run T's first stages) passed 16, antenna not applicable: 0 DRC
+violations, IR drop at most 1.19%, clock slew 33.8 ps. ``gate_activity.py``
+on its activity: 24 of 24 gated pins toggle as their enables. So every check
+of run G2 passed but the mutants, in three partial runs; run T below is the
+whole sign-off.
+
+Mutant survivors
+----------------
+
+``make gate-survivors`` (``eco/sram_clock_gate/survivors.py``) stands in for
+the sign-off's analysis of the survivors, which set none aside. For each
+survivor of the draw it changes the wrapper's source the same way, in every
+instance of the wrapper, runs the twelve bench runs with an observer of each
+macro access that reaches a macro (reads, and writes that change the stored
+word) and of each wrapper's outputs, and compares both logs with the
+unchanged design's. It fails on a bad input: bit 0 of ``waddr_q`` stuck at 0,
+which the bench catches, is reported caught. On run G2's sources and the
+draw of a ``--only mutants`` run (the same draw as run G1's)::
+
+    survivors: test_en_lane1_stuck_0 (draw 7, dptun_rx.v): every run passes with the same macro accesses and wrapper outputs: idle only
+    survivors: rvalid_q_stuck_1 (draw 14, 94, sram_rf128x64.v): every run passes, but the logs of runs [4] differ: unread
+    survivors: gate_en_stuck_1_sp256 (draw 18, sram_sp256x128.v): every run passes with the same macro accesses and wrapper outputs: idle only
+    survivors: we_q_stuck_1 (draw 23, 93, 104, sram_rf128x64.v): every run passes, but the logs of runs [4] differ: unread
+    survivors: raddr_q_5_hold_stuck_1 (draw 27, sram_rf128x64.v): every run passes with the same macro accesses and wrapper outputs: idle only
+    survivors: we_q_reset_1 (draw 92, 109, sram_rf128x64.v): every run passes, but the logs of runs [4] differ: unread
+    survivors: raddr_q_load_always (draw 96, sram_rf128x64.v): every run passes with the same macro accesses and wrapper outputs: idle only
+    survivors: we_q_next_1 (draw 100, sram_rf128x64.v): every run passes, but the logs of runs [4] differ: unread
+    survivors: re_q_no_reset (draw 101, sram_rf128x64.v): every run passes, but the logs of runs [4] differ: unread
+    survivors: waddr_q_0_stuck_0 (bad input, sram_rf128x64.v): runs [0, 1, 2, 3, 4, 5, 6, 7, 8, 9, 10, 11] fail or hang: caught, as it must
+    survivors: all: 25 of 27 caught with 3 idle-only survivors set aside, 92.6% (at least 85%): pass
+    survivors: control: 12 of 19 caught with 1 idle-only survivors set aside, 63.2% (at least 70%): FAILED
+
+Run 4 is ``test=resets``. At the core reset in mid-traffic (1,904 ns) the
+``unread`` survivors add a write of the word in flight to
+``u_reorder_mem_l0_*`` and ``u_reorder_mem_l2_*``, a read of
+``u_reorder_mem_l1_*``, or a capture of read data at the wrapper's output.
+No later access returns a different word: the word of
+``u_reorder_mem_l2_*`` is written again at 3,013 ns before any read, that of
+``u_reorder_mem_l0_*`` is not accessed again in the run, and no run checks the
+wrapper outputs at the reset. So four survivors are of the kind the sign-off sets
+aside, and seven are real: the held bench never reads what a wrapper stores
+or returns across such a reset. The check is a demonstration over the
+bench's runs, not a proof, and it drops the set-aside mutants from the count
+where the sign-off would draw new ones. ``signoff/pending`` carries the two
+items: ``mutants:all`` with a ``tool:`` reason, ``mutants:control`` as a miss
+of the held bench.
+
 Open
 ----
 
-- The hold into ``u_reorder_mem_l2_lo`` at FF (+4.1 ps against the +5 ps
-  margin), and the cause of its 10 ps later clock.
-- A whole sign-off with the corrected configuration, ``make gate-arrivals``,
-  and the per-pin toggle check (``gate_activity.py``, seen to fail on run
-  E's ungated activity) on a release run.
-- The clean ``make signoff`` of all three configurations.
+- The mutant check: ``mutants:all`` waits on the sign-off's set-aside
+  analysis (``tool:``), ``mutants:control`` is a miss of the held bench
+  (Mutant survivors above).
