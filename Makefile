@@ -107,7 +107,7 @@ signoff-1.1:
 	$(call release_signoff,$(ECO_CONFIG),$(ECO_SIGNOFF_OUT),$(ECO_BUILD),$(ECO_SRC)/rtl,1.1)
 
 signoff-1.2:
-	$(call release_signoff,$(GATE_CONFIG),$(GATE_SIGNOFF_OUT),$(GATE_BUILD),$(GATE_SRC)/rtl,1.2,$(GATE_ACTIVITY) || status=1; $(GATE_SURVIVORS))
+	$(call release_signoff,$(GATE_CONFIG),$(GATE_SIGNOFF_OUT),$(GATE_BUILD),$(GATE_SRC)/rtl,1.2,$(GATE_ACTIVITY))
 
 # layout picture for the README
 layout-png: $(FLOW_BUILD)/6_final.odb

@@ -495,7 +495,8 @@ power arithmetic were reasoned, not run.
      - none
      - The plan's wording is corrected.
      - ``test=resets``, ``test=bist``; gate-level simulation from random
-       and all-ones starts.
+       and all-ones starts; the gate checks (``gate_check.sv``: no macro
+       clock edge from the second edge of a core reset on).
    * - G3
      - Back-to-back accesses and a same-cycle write and read of one register
        file. The trial gave one register file's ``wclk`` and ``rclk``
@@ -516,8 +517,10 @@ power arithmetic were reasoned, not run.
      - Each gated pin's toggle rate in the workload's activity is checked
        against its enable's share of cycles (``gate_activity.py``, part of
        the 1.2 own checks).
-     - ``test=bist``, ``test=bist_fail`` (a gate stuck closed); the 1.2
-       own checks (stuck open).
+     - ``test=bist``, ``test=bist_fail`` (a gate stuck closed); the gate
+       checks (``gate_check.sv``: an edge with its enable low, stuck open,
+       in simulation); the 1.2 own checks (stuck open, in the workload's
+       activity).
    * - G6
      - The hold into ``u_jitter_mem_s2_a`` at FF has 4.8 ps above the
        block's margin, so a 10 ps move is not allowed there in the late

@@ -398,9 +398,25 @@ cell count is bounded by the goal below (30 cells, of which the gates take
 into the macros (+273.9 ps at SS in 1.1) takes the cell's delay with room to
 spare.
 
-No functional test sees a gate that is stuck open, since the extra edges do
-nothing; only power does. So the record checks each gated pin's toggle rate
-in the workload's activity against its enable's share of cycles.
+No test of the block's ports sees a gate that is stuck open, since the
+extra edges do nothing; only power does. So the record checks each gated
+pin's toggle rate in the workload's activity against its enable's share of
+cycles.
+
+Gate checks. The held bench sees a macro only through the data that it
+returns, so the gating rules above are also checked at the macros, in
+simulation. ``eco/sram_clock_gate/gate_check.sv`` binds a checker to each
+clock pin of the project's macro models (``wclk`` and ``rclk`` of each
+register file, ``clk`` of each single-port macro). A run fails when an edge
+reaches a macro clock pin with that port's enable (``wen_in``, ``ren_in`` or
+``ce_in``) low, or when an edge reaches one from the second ``clk_core``
+edge after ``rst_core_n`` falls until it rises again; neither rule applies
+while ``test_mode`` or ``scan_en`` is high, since ``test_en`` then opens
+every gate. The checkers read only the macro's pins and the bench's clock,
+reset and test signals, so they need no name inside a wrapper. They run with
+the held bench unchanged (``test=resets``, ``test=workload``,
+``test=bist``), as the 1.2 sign-off configuration's extra bench, which
+counts for its coverage and mutants but not at a release.
 
 ECO goals, set from this plan before the first ECO run: 24 cells added and
 a few repair buffers on the enable and test nets (at most 30), the 18

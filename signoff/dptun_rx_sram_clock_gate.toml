@@ -129,6 +129,19 @@ model = ["tests/models/fakeram7_128x64.v"]
 name = "fakeregfile_128x64"
 model = ["tests/models/fakeregfile_128x64.v"]
 
+# The gate checks of eco/sram_clock_gate/gate_check.sv, bound into the macro
+# models, run with the held testbench unchanged: every edge at a macro clock
+# pin comes with that port's enable, and no macro clock pin has an edge from
+# the second clk_core edge of a core reset on (outside test_mode and scan_en).
+# They observe what a macro's clock pins see, which the held bench can see
+# only through the data that the macros return.
+[[extra_bench]]
+top = "dptun_rx_tb"
+files = ["build/eco/sram_clock_gate/src/model/dptun_ref.sv", "build/eco/sram_clock_gate/src/tb/dptun_rx_tb.sv", "eco/sram_clock_gate/gate_check.sv"]
+inc = ["build/eco/sram_clock_gate/src/tb"]
+plusargs = ["+test=resets", "+test=workload", "+test=bist"]
+timescale = "1ns/1ps"
+
 # Mutants are drawn in the three changed memory wrappers and in the top
 # above them. A kept module keeps the modules inside it too. Every other
 # module is the released one, whose mutants the 1.0 and 1.1 configurations

@@ -148,10 +148,11 @@ GATE_ACTIVITY = python3 eco/sram_clock_gate/gate_activity.py $(GATE_SIGNOFF_OUT)
 gate-activity:
 	$(GATE_ACTIVITY)
 
-# Stand-in for the sign-off's analysis of the mutant survivors
-# (signoff/pending): each survivor's change in a copy of the patched RTL, and
-# the twelve bench runs with an observer of every macro access and every
-# wrapper output, against the unchanged design's (survivors.py).
+# What each mutant survivor of the 1.2 sign-off changes within the held
+# bench's reach: each survivor's change in a copy of the patched RTL, and the
+# twelve bench runs with an observer of every macro access and every wrapper
+# output, against the unchanged design's (survivors.py). An analysis for the
+# record, after a sign-off; not one of the release's checks.
 GATE_SURVIVORS = python3 eco/sram_clock_gate/survivors.py $(GATE_SRC) $(GATE_SIGNOFF_OUT)/mutants/mutants.csv \
     $(GATE_DIR)/survivors --jobs $(JOBS)
 

@@ -1,13 +1,13 @@
 #!/usr/bin/env python3
 """Macro accesses under the surviving mutants of release 1.2.
 
-The sign-off's mutant check leaves survivors in the memory wrappers that
-change only what a macro sees while its gate holds its clock. Its own
-analysis of such mutants set none aside (signoff/pending), so this check
-stands in for that analysis, within the bench's reach. It applies each
-survivor's change to a copy of the patched RTL, runs the twelve bench runs
-with an observer beside the bench, and compares two logs with the unchanged
-design's, run by run:
+The sign-off's mutant check, with the gate checks of gate_check.sv as its
+extra bench, leaves six survivors in the memory wrappers and the top. Its
+own analysis of survivors set none of them aside, and at a release only the
+held bench counts. This check tells what each survivor changes within the
+held bench's reach. It applies each survivor's change to a copy of the
+patched RTL, runs the held bench's twelve runs with an observer beside the
+bench, and compares two logs with the unchanged design's, run by run:
 - each macro's accesses at the edges that reach it: each read (address and
   the stored word) and each write that changes the stored word (address, old
   and new word); an edge with the macro's enable low, or a write of the word
@@ -15,13 +15,13 @@ design's, run by run:
 - each memory wrapper's outputs (rdata, bist_fail), at every change.
 
 A survivor is "idle only" when every run passes with both logs equal: all it
-changed is what a macro saw while idle, and the sign-off would set it aside.
-It is "unread" when every run passes but a log differs: a macro stored or
-returned something else that no output of the bench shows, a real survivor.
-It is "caught" when a run fails or hangs. With the idle-only survivors set
-aside, the check passes when the rest meet the sign-off's bars (85% of all
-drawn mutants caught, 70% of control mutants), and when the bad-input entry,
-a mutant that the bench catches, is reported caught.
+changed is what a macro saw while idle, the kind that the sign-off sets
+aside. It is "unread" when every run passes but a log differs: a macro
+stored or returned something else that no output of the bench shows, a real
+survivor. It is "caught" when a run fails or hangs. With the idle-only
+survivors set aside, the check passes when the rest meet the sign-off's bars
+(85% of all drawn mutants caught, 70% of control mutants), and when the
+bad-input entry, a mutant that the bench catches, is reported caught.
 
 This is a demonstration over the bench's twelve runs, not a proof: a change
 that no run reaches counts as idle only. The change is made in the module's
@@ -58,30 +58,20 @@ CHANGES = [
     ("test_en_lane1_stuck_0", ([7], []), "dptun_rx.v", None, None),
     ("rvalid_q_stuck_1", ([14], [94]), "sram_rf128x64.v",
      "    if (rvalid_q) begin\n      rdata_q <= rd_out;", "    if (1'b1) begin\n      rdata_q <= rd_out;"),
-    ("gate_en_stuck_1_sp256", ([18], []), "sram_sp256x128.v",
-     "    .en      (mem_ce),", "    .en      (1'b1),"),
-    ("we_q_stuck_1", ([23], [93, 104]), "sram_rf128x64.v",
-     "    .en      (we_q),", "    .en      (1'b1),"),
     ("raddr_q_5_hold_stuck_1", ([27], []), "sram_rf128x64.v",
      "    if (m_re) begin\n      raddr_q <= m_raddr;\n    end",
      "    if (m_re) begin\n      raddr_q <= m_raddr;\n    end else begin\n      raddr_q[5] <= 1'b1;\n    end"),
-    ("we_q_reset_1", ([], [92, 109]), "sram_rf128x64.v",
-     "      we_q     <= 1'b0;", "      we_q     <= 1'b1;"),
     ("raddr_q_load_always", ([], [96]), "sram_rf128x64.v",
      "    if (m_re) begin\n      raddr_q <= m_raddr;", "    if (1'b1) begin\n      raddr_q <= m_raddr;"),
     ("we_q_next_1", ([], [100]), "sram_rf128x64.v",
      "      we_q     <= m_we;", "      we_q     <= 1'b1;"),
-    ("re_q_no_reset", ([], [101]), "sram_rf128x64.v",
-     "      re_q     <= 1'b0;", "      re_q     <= m_re;"),
     # the bad input: the write address register's bit 0 stuck at 0, which the bench catches
     ("waddr_q_0_stuck_0", None, "sram_rf128x64.v",
      "      waddr_q <= m_waddr;", "      waddr_q <= {m_waddr[6:1], 1'b0};"),
 ]
 
-# we_q stuck at 1 reaches the macro's write enable too
-EXTRA = {
-    "we_q_stuck_1": [("sram_rf128x64.v", "    .wen_in    (we_q),", "    .wen_in    (1'b1),")],
-}
+# changes beside the named one, by survivor
+EXTRA = {}
 
 
 def lane1_test_en(text):
