@@ -182,13 +182,58 @@ wrapper outputs at the reset. So four survivors are of the kind the sign-off set
 aside, and seven are real: the held bench never reads what a wrapper stores
 or returns across such a reset. The check is a demonstration over the
 bench's runs, not a proof, and it drops the set-aside mutants from the count
-where the sign-off would draw new ones. ``signoff/pending`` carries the two
+where the sign-off would draw new ones. ``signoff/pending`` then carried the two
 items: ``mutants:all`` with a ``tool:`` reason, ``mutants:control`` as a miss
-of the held bench.
+of the held bench. Both were answered by the gate checks below.
+
+Gate checks
+-----------
+
+The survivors above change what a macro's clock pins see (an edge with the
+port's enable low, or an edge inside a core reset), which the held bench
+can see only through the data that the macros return. Commit 33d02b4 adds
+``eco/sram_clock_gate/gate_check.sv``: a checker bound to each clock pin of
+the project's macro models fails the run on an edge with that port's enable
+low, or on an edge from the second ``clk_core`` edge after ``rst_core_n``
+falls until it rises, outside ``test_mode`` and ``scan_en`` (the plan,
+Release 1.2, Gate checks). It runs with the held bench unchanged, as the 1.2
+configuration's extra bench (``test=resets``, ``test=workload``,
+``test=bist``). The unchanged design passes those three runs, and all
+twelve of the held bench's runs with the checkers bound, in a Verilator
+build by hand with the sign-off's options (not part of the project).
+
+``make gate-test`` at 33d02b4 (``--only lock,design,bench,coverage,mutants``,
+the same draw as run G2's) passed all five checks with no pending row:
+mutants 27 of 30 caught (90.0%) and 17 of 20 in control logic (85.0%),
+against 25 and 12 before. The checks caught draws 18 (the enable of a
+jitter macro's gate stuck at 1), 23, 93 and 104 (``we_q`` stuck at 1),
+92 and 109 (``we_q`` reset to 1), all in ``test=workload``, and 101 (the
+reset of ``re_q`` lost) in ``test=resets``. By the held bench alone the
+figures are 83.3% and 60.0%, and that is what binds at ``signoff run
+--release``, where an extra bench does not count; so 1.2 would not pass
+``--release`` (Open below).
+
+``make gate-survivors`` on that draw describes the six survivors left, five changes::
+
+    survivors: test_en_lane1_stuck_0 (draw 7, dptun_rx.v): every run passes with the same macro accesses and wrapper outputs: idle only
+    survivors: rvalid_q_stuck_1 (draw 14, 94, sram_rf128x64.v): every run passes, but the logs of runs [4] differ: unread
+    survivors: raddr_q_5_hold_stuck_1 (draw 27, sram_rf128x64.v): every run passes with the same macro accesses and wrapper outputs: idle only
+    survivors: raddr_q_load_always (draw 96, sram_rf128x64.v): every run passes with the same macro accesses and wrapper outputs: idle only
+    survivors: we_q_next_1 (draw 100, sram_rf128x64.v): every run passes, but the logs of runs [4] differ: unread
+
+Draw 7 (``test_en`` of ``u_lane1`` stuck at 0) differs only while
+``test_en`` is high, when no run makes a macro access; draws
+27 and 96 move a read address register between reads; draws 14 and 94
+capture read data every cycle, and draw 100 writes the held word on every
+edge outside a reset, both of which differ from the unchanged design only
+at the core reset in mid-traffic of ``test=resets``. These six stay
+survivors.
 
 Open
 ----
 
-- The mutant check: ``mutants:all`` waits on the sign-off's set-aside
-  analysis (``tool:``), ``mutants:control`` is a miss of the held bench
-  (Mutant survivors above).
+- ``signoff run --release`` on the 1.2 configuration: at a release only the
+  held bench counts for the mutants, 83.3% of all and 60.0% of control
+  mutants caught (bars 85% and 70%). The held bench is fixed by the
+  specification's lock and release 1.2 takes no bench patch.
+- Six mutant survivors (Gate checks above).
