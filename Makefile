@@ -63,30 +63,17 @@ handoff: gate-handoff
 handoff-1.1: eco-handoff
 
 # Every stage of 1.0.1, the 1.1 ECO and the 1.2 ECO from a clean checkout,
-# then the three sign-offs and their own checks. The 1.0.1 sign-off runs
-# beside the two ECO builds and their hand-offs, at SIGNOFF_JOBS threads
-# beside the flow's eight; the 1.1 and 1.2 sign-offs then run side by side.
-# Each runs even when an earlier one fails, and make fails at the end.
+# the three sign-offs and their own checks (scripts/make_signoff.sh): each
+# finished release's hand-off and sign-off run beside the next ECO build, at
+# SIGNOFF_JOBS threads beside the flow's eight. Each step runs even when an
+# earlier one fails, and make fails at the end.
 SIGNOFF_JOBS ?= 7
 SIGNOFF_STATUS := build/signoff/status
 
 signoff:
-	@mkdir -p $(SIGNOFF_STATUS) && rm -f $(SIGNOFF_STATUS)/*
-	$(MAKE) final handoff-1.0
-	-$(MAKE) -j 2 signoff-1.0 eco-builds
-	-$(MAKE) -j 2 signoff-1.1 signoff-1.2
-	@status=0; for release in 1.0 1.1 1.2; do \
-	    result=$$(cat $(SIGNOFF_STATUS)/$$release 2>/dev/null || echo "not run"); \
-	    echo "signoff: release $$release $$result"; [ "$$result" = passed ] || status=1; \
-	done; exit $$status
+	MAKE="$(MAKE)" SIGNOFF_STATUS=$(SIGNOFF_STATUS) bash scripts/make_signoff.sh
 
-# the 1.1 and 1.2 ECOs and their hand-offs, one after the other
-.PHONY: signoff-1.0 signoff-1.1 signoff-1.2 eco-builds
-eco-builds:
-	$(MAKE) eco-final
-	$(MAKE) handoff-1.1
-	$(MAKE) gate-final
-	$(MAKE) handoff
+.PHONY: signoff-1.0 signoff-1.1 signoff-1.2
 
 # sign-off and own checks of one release, its verdict in the status folder:
 # passed only with SIGNOFF PASS (an open item exits 0) and every own check

@@ -1,0 +1,58 @@
+#!/bin/bash
+# make signoff: every stage of 1.0.1, the 1.1 ECO and the 1.2 ECO from a
+# clean checkout, the three sign-offs and their own checks.
+#
+# The flow's stages run one after another even under make -j (.NOTPARALLEL
+# in flow/flow.mk), so the parts that run side by side are separate make
+# processes here. The ECO builds form the critical path (final, eco-final,
+# gate-final, signoff-1.2); beside them one lane takes each finished
+# release's hand-off and sign-off, at SIGNOFF_JOBS threads beside the
+# flow's eight, and the 1.2 hand-off runs beside the 1.2 sign-off once the
+# 1.1 sign-off is done. Each sibling starts only when what it reads is
+# built, so no two make processes build the same file. Every step runs even
+# when an earlier one fails; the exit status is 1 if a step or a release
+# failed. Usage, from the project's root: MAKE=make SIGNOFF_STATUS=DIR bash
+# scripts/make_signoff.sh (the Makefile's signoff target sets both).
+set -u
+make=${MAKE:-make}
+status_dir=${SIGNOFF_STATUS:-build/signoff/status}
+mkdir -p "$status_dir" && rm -f "$status_dir"/*
+begin=$SECONDS
+
+# one make step: its time, and a marker in the status folder if it failed
+run() {
+  local name=$1
+  local start=$SECONDS
+  if $make "$name"; then
+    echo "make signoff: $name took $((SECONDS - start)) s"
+  else
+    echo "make signoff: $name FAILED after $((SECONDS - start)) s"
+    echo failed > "$status_dir/step.$name"
+  fi
+}
+
+run final
+( run handoff-1.0; run signoff-1.0 ) & lane=$!
+run eco-final
+run gate-final & gate=$!
+wait $lane
+( run handoff-1.1; run signoff-1.1 ) & lane=$!
+wait $gate
+run signoff-1.2 & last=$!
+wait $lane
+run handoff
+wait $last
+
+status=0
+for release in 1.0 1.1 1.2; do
+  result=$(cat "$status_dir/$release" 2>/dev/null || echo "not run")
+  echo "signoff: release $release $result"
+  [ "$result" = passed ] || status=1
+done
+for marker in "$status_dir"/step.*; do
+  [ -e "$marker" ] || continue
+  echo "signoff: step ${marker##*/step.} failed"
+  status=1
+done
+echo "make signoff took $((SECONDS - begin)) s"
+exit $status
