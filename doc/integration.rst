@@ -489,11 +489,35 @@ Release 1.2
 
 Release 1.2 gates the 24 macro clock pins by the wrappers' registered
 enables, as a power ECO on the 1.1 database (``runs/eco_sram_clock_gate.rst``).
-Nothing changes at the ports, in the LEF or in the register map. On the
-workload the block draws 81.7 mW against 1.1's 156.3 mW (run G1, estimates
-on the kit's typical-only SRAM views), so the two instances of the hub save
-about 149 mW; memory BIST clocks the macros almost as 1.1 did, and its power
-and IR drop are still bounded by 1.1's figures. Release 1.2 is not signed
-off yet: its hold at FF into ``u_reorder_mem_l2_lo`` is +4.1 ps against the
-block's +5 ps margin, and its whole sign-off and clean ``make signoff`` are
-open. Until then use the 1.1 views (``make handoff-1.1``).
+Nothing changes at the ports, in the LEF, in the pin list or in the register
+map, and the outline, the supply straps and every 1.1 cell and its place
+are unchanged; the 18 macro clock buffers are replaced by the 24 gates, and
+five delay cells stand ahead of ``u_reorder_mem_l2_lo``'s inputs. Release 1.2
+is commit 33d02b4, made by run T (SIGNOFF PASS for 1.0.1, 1.1 and 1.2).
+
+For chip power, the block draws 81.7 mW on the workload against 1.1's
+156.3 mW (run T, estimates on the kit's typical-only SRAM views), so the
+hub's two instances save about 149 mW. Most of the saving rests on the
+kit's SRAM views charging every clock edge of an unselected macro: the
+macros fall from 122.1 to 47.9 mW. Memory BIST clocks every macro on
+almost every cycle, as 1.1 did, so its power and IR drop stay bounded by
+1.1's figures (156.3 mW, 2.58%), not by 1.2's workload figures. Static IR
+drop on the workload is VDD 1.13%, VSS 1.19%.
+
+For chip timing, the gates lie inside the block, between each macro's
+clock tap and its pins; the port registers, the cells on the ports' paths
+and their clock branches keep their 1.1 cells and places, though some of
+their nets were routed again where they share a routing cell with a changed
+pin. Take the port arcs from the 1.2 timing views. The block's worst setup slack is +17.2 ps at SS and its worst hold slack
++5.1 ps at FF, in func, bist and shift (run T, sign-off). Use the 1.2
+netlist, SPEF, scan description and timing views from ``make handoff``
+together with the 1.2 GDS; the scan chains are 1.1's, since the gates' test
+input ``test_en`` holds every macro clock running in shift and capture.
+
+=========== ============== ================================ ============
+Release     Commit         Release run                      Views
+=========== ============== ================================ ============
+1.0.1       b832bcc        run R                            ``make handoff-1.0``
+1.1         7af7073        run S                            ``make handoff-1.1``
+1.2         33d02b4        run T                            ``make handoff``
+=========== ============== ================================ ============

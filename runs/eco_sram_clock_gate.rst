@@ -139,7 +139,7 @@ shift, the hold now on the 1.0 path into
 power 81.67 mW, macros 47.89 mW; wire length 696,515 um. Its figures are the
 1.2 rows of ``runs/signoff.csv``. The remaining checks but the mutants
 (``--only lock,design,coverage,gatesim,rtl,structure,crossings,macros,grid,antenna,ir,drc,lvs,corners,clocks,electrical,sdc``,
-run beside run T's first stages) passed 16, antenna not applicable: 0 DRC
+run beside the first stages of a release run that was later cut off) passed 16, antenna not applicable: 0 DRC
 violations, IR drop at most 1.19%, clock slew 33.8 ps. ``gate_activity.py``
 on its activity: 24 of 24 gated pins toggle as their enables. So every check
 of run G2 passed but the mutants, in three partial runs; run T below is the
@@ -229,6 +229,69 @@ edge outside a reset, both of which differ from the unchanged design only
 at the core reset in mid-traffic of ``test=resets``. These six stay
 survivors.
 
+Release run (run T)
+-------------------
+
+Run T (``release.rst``) built the 1.2 ECO from a clean checkout of 33d02b4
+on the 1.1 database that it had built itself. The gate stage chose the same
+sizes and sites as run G1, and the hold stage added the same five delay
+cells at the same places as run G2. ``signoff run`` of 1.2: SIGNOFF PASS, 30
+passed; record 19 of 19 against run G2's rows, so every recorded figure
+equals run G2's.
+
+================================ ============== ==============
+Power, TT, workload (estimates)  1.1 (run T)    1.2 (run T)
+================================ ============== ==============
+Total                            156.28 mW      81.67 mW
+Macros                           122.08 mW      47.89 mW
+  8 x fakeram_256x128 (Liberty)  27.93 mW       1.11 mW
+  6 x fakeregfile_128x64         41.19 mW       7.24 mW
+  4 x fakeram7_128x64            13.97 mW       0.54 mW
+Clock network                    14.02 mW       13.60 mW
+Sequential                       17.26 mW       17.26 mW
+Combinational                    2.92 mW        2.92 mW
+Leakage                          2.46 mW        2.47 mW
+Static IR drop, VDD              2.36%          1.13%
+Static IR drop, VSS              2.58%          1.19%
+================================ ============== ==============
+
+The macro lines by kind are the Liberty part, from ``power/instances.tsv``;
+the macro figure adds the specification's fixed 39.0 mW. Of the 74.6 mW
+saved, 74.2 mW is the macros' Liberty power, all of it from the kit's views
+charging each clock edge of an unselected macro, and 0.4 mW is the clock
+network's own (the 18 buffers out, the 24 gates in, which draw 0.08 mW).
+
+================== ============ ============ ============
+Worst slack        1.1 (run T)  1.2 (run T)  Own margin
+================== ============ ============ ============
+Setup, SS          +17.9 ps     +17.2 ps     +10 ps
+Setup, TT          +115.2 ps    +116.0 ps
+Setup, FF          +168.3 ps    +168.2 ps
+Hold, SS           +16.5 ps     +16.5 ps
+Hold, TT           +12.2 ps     +12.2 ps
+Hold, FF           +5.1 ps      +5.1 ps      +5 ps
+Setup, shift, SS   +4,515.4 ps  +4,515.6 ps
+================== ============ ============ ============
+
+Func and bist give the same figures; shift the same hold. 29 cells added,
+18 removed, 0 moved, 184 nets rerouted; wire length 696,515 um; clock slew
+33.8 ps; DRC 0 judged markers, LVS 7 of 7; equivalence 6 of 6. The crops of
+``make gate-crop`` on run T equal the committed ones byte for byte.
+
+``make gate-arrivals`` on run T stopped with ``arrivals: no max path into
+u_jitter_mem_s0_a.u_macro in .../1.2_shift_slow.log``: in shift the
+gates' test input is held at 1 by case analysis, and OpenSTA then passes no
+edge through an ICG cell, so ``macro_paths.tcl`` finds no timed path into
+that macro in shift (the sign-off times those paths, and its slack check
+passed in shift). That is a miss of the own script, listed below. From its
+func logs, on the two sign-offs' SPEFs, 21 of 24 pins arrive within 5 ps of
+1.1; ``u_reorder_mem_l2_lo`` ``rclk`` +10.2/+12.2 ps (SS early/late) and
++9.6/+11.8 ps (FF), ``wclk`` +9.7/+11.5 and +9.0/+11.2 ps, from its 60 um
+tap branch and the gate's intrinsic delay (Hold stage above);
+``u_jitter_mem_s0_a/clk`` +7.1 ps late at FF. The paths into and out of
+those macros keep the block's margins: the worst hold at FF is +5.1 ps,
+elsewhere, after the hold stage.
+
 Open
 ----
 
@@ -237,3 +300,6 @@ Open
   mutants caught (bars 85% and 70%). The held bench is fixed by the
   specification's lock and release 1.2 takes no bench patch.
 - Six mutant survivors (Gate checks above).
+- ``make gate-arrivals`` fails in shift mode (Release run above); the
+  func arrivals were read from its logs.
+- The clock arrival of three macro clock pins moved more than 5 ps.

@@ -296,3 +296,66 @@ build/signoff/release_1_1`` on its ECO database, side by side, then gave::
     SIGNOFF PASS dptun_rx_ahb_error: 30 passed; not applicable: antenna, rebuilt, levels, faults
 
 each with record 19 of 19. Release 1.1 is commit 7af7073 and run S.
+
+Release 1.2
+~~~~~~~~~~~
+
+Run T is the release run of 1.2: a clean clone of commit 33d02b4 with
+``build/`` a link to a new, empty folder ran ``make signoff`` at the
+Makefile's defaults (8 threads, 8 jobs), on a machine new to the project,
+from 15:20:34. A first start at commit 7b84d8b was cut off with its machine,
+and a second at e48f491 was stopped after 22 minutes to take in the gate
+checks (33d02b4). The local CI run of 33d02b4 ran beside run T's first 13
+minutes, at 8 jobs.
+
+At that commit ``make signoff`` ran its two ``make -j 2`` phases through
+sub-makes that read ``flow/flow.mk``, whose ``.NOTPARALLEL`` made them run
+one after the other: the 1.0.1 sign-off ran alone after the 1.0.1 hand-off,
+and the 1.1 ECO build only after it. Left so, the run would have taken
+about 5 h 35 min. At 18:32:02, when the 1.1 ECO build had ended and its
+hand-off began, the make was stopped, and the remaining steps of the same
+checkout and build folder were run by hand in the order that
+``scripts/make_signoff.sh`` (commit 71be949) now gives: ``make gate-final``
+beside ``make handoff-1.1`` and then ``make signoff-1.1``; ``make
+signoff-1.2`` once ``gate-final`` had ended, beside ``make handoff`` once
+the 1.1 sign-off had ended. Every file that these steps read is 33d02b4's.
+
+Times: 1.0.1 (s): synthesis 85, floorplan to scan swap 92,
+global placement and scan stitch 56, repair 807, SLVT 128, detailed
+placement 29, clock tree 630, global route 885, detailed route 1,886, fill
+and extraction 50, 1.0 ECO round 1,229, final 95, GDS 13; GDS at 17:00:23,
+hand-off to 17:19:42, sign-off and own checks to 17:51:52. 1.1 (s):
+extraction 48, synthesis 100, ECO 1,364, final 108, GDS 12, then reports to
+18:32:02; hand-off to 18:41:27, sign-off and own checks to 19:13:43. 1.2
+(s): extraction 46, synthesis 103, trial and ECO 1,323, hold extraction 48,
+hold stage 1,161, final 96, GDS 12, then reports to 19:36:17; hand-off to
+19:46:57, sign-off, own checks and the gate toggle check to 20:12:41. Synthesis to
+repair ran beside the local CI run; stage times on this machine are up to
+a third longer than run S's.
+
+The make's and the hand-run steps' verdicts::
+
+    SIGNOFF PASS dptun_rx: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    own checks: 7 passed, 0 failed
+    SIGNOFF PASS dptun_rx_ahb_error: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    own checks: 7 passed, 0 failed
+    SIGNOFF PASS dptun_rx_sram_clock_gate: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    own checks: 7 passed, 0 failed
+    gate_activity: 24 of 24 gated pins toggle as their enables
+    lanes: release 1.0: passed
+    lanes: release 1.1: passed
+    lanes: release 1.2: passed
+
+All three records passed, 19 of 19. The 1.2 mutant check caught 27 of 30
+and 17 of 20 with the gate checks; by the held bench alone 83.3% and 60.0%,
+so ``signoff run --release`` on 1.2, which was not run, would fail it. The
+1.1 figures equal run S's (setup +17.9 ps, hold +5.1 ps, 156.3 mW), and the
+1.2 figures run G2's (``eco_sram_clock_gate.rst``).
+
+The whole run took 4 h 52 min (15:20:34 to 20:12:41), from the clean clone to the last own check.
+``make signoff`` at 71be949 runs the same steps in the same order without a
+hand; it has not run whole. From run T's step times its critical path
+(1.0.1 to its GDS, the 1.1 ECO build and reports, the 1.2 ECO build and
+reports, the 1.2 sign-off) is about 4 h 1 min (1 h 40, 40, 64 and 37 min).
+
+Release 1.2 is commit 33d02b4 and run T.

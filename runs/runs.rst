@@ -322,3 +322,32 @@ typical-only timing view are estimates.
      - ``eco_sram_clock_gate.rst``: 24 gates added, 18 buffers removed,
        165 nets rerouted; power 81.7 mW against 156.3; sign-off FAIL on
        frozen (configuration fixed since), mutants pending
+   * - run G2
+     - b696413
+     - ``make gate-final`` with the hold stage, on run G1's ECO database,
+       8 threads
+     - +17.2 (sign-off, SS)
+     - 0
+     - +5.1 (FF)
+     - 0
+     - 0
+     - 16,736.5
+     - ``eco_sram_clock_gate.rst``: 5 delay cells ahead of
+       ``u_reorder_mem_l2_lo``; 29 cells added, 18 removed, 184 nets
+       rerouted; three partial sign-offs passed every check but the
+       mutants (25 of 30, 12 of 20); 81.67 mW; the record of
+       ``runs/signoff.csv`` for 1.2
+   * - run T
+     - 33d02b4
+     - ``make signoff`` from a clean checkout, 8 threads (release run of
+       1.2), to the end of the 1.1 ECO build; the rest by hand in the
+       order of ``scripts/make_signoff.sh`` (71be949)
+     - +16.1 (1.0.1), +17.9 (1.1), +17.2 (1.2), sign-off, SS
+     - 0
+     - +5.1 (FF)
+     - 0
+     - 0
+     - 16,726, 16,730 and 16,736.5
+     - ``release.rst``, ``eco_sram_clock_gate.rst``: SIGNOFF PASS 29, 30
+       and 30, records 19 of 19, own checks 7 of 7 each, 24 of 24 gated
+       pins; 81.67 mW against 156.28; 4 h 52 min

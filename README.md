@@ -31,8 +31,14 @@ and the ECO: SIGNOFF PASS for both configurations (29 and 30 checks passed),
 all 7 own checks passed on each database, and `signoff run --release` passed
 on both (`runs/release.rst`).
 
-Release 1.2, clock gates on the macro clock pins as a power ECO on the 1.1
-database, is under way; its state is given under Release 1.2 below.
+Release 1.2 is commit 33d02b4. It puts clock gates on the macro clock pins,
+as a power ECO on the 1.1 database, and cuts the workload power from 156.3
+to 81.7 mW (estimates). Its release run, run T, built 1.0.1, 1.1 and 1.2
+from a clean checkout and gave SIGNOFF PASS for all three configurations,
+with every own check passed, in 4 h 52 min; part of it was run by hand in the
+order that `make signoff` now follows (see Release 1.2 below). `signoff run
+--release` was not run on 1.2, and would fail its mutant check, where only
+the held bench counts.
 
 The RTL was frozen at commit 4d84e5c and changed for 1.0.1 only as listed
 under Release 1.0.1. Release 1.1 changes it only through the patches in
@@ -191,23 +197,46 @@ macro clock pins, enabled by the wrapper's registered enable, so that a
 macro's clock pins see only the edges that access it. The function is 1.1's:
 the 1.1 bench passes on the patched RTL unchanged. It is a power ECO on the
 1.1 final database: `eco/sram_clock_gate/` holds the RTL patch, the reorder
-unit bench patch, the gate trial and the ECO script, and its sign-off
-configuration is `signoff/dptun_rx_sram_clock_gate.toml`. The plan (the
-plan, Release 1.2) was reviewed before the patch was written
-(`doc/design_review.rst`, Review of the 1.2 macro clock gates). `make
-signoff` now builds and signs off 1.0.1, 1.1 and 1.2; `make handoff` writes
-the 1.2 views, `make handoff-1.1` and `make handoff-1.0` the earlier ones.
+unit bench patch, the gate trial, the ECO script and the hold stage, and its
+sign-off configuration is `signoff/dptun_rx_sram_clock_gate.toml`. The plan
+(the plan, Release 1.2) was reviewed before the patch was written
+(`doc/design_review.rst`, Review of the 1.2 macro clock gates). The hold
+stage (`hold.tcl`) puts one delay cell ahead of each macro input with less
+than 6 ps of hold at FF on the routed, extracted ECO: five, ahead of
+`u_reorder_mem_l2_lo`, whose clock pins arrive later than in 1.1. The gate
+checks (`gate_check.sv`), bound into the macro models and run with the held
+bench as the configuration's extra bench, fail a run on a macro clock edge
+with its port's enable low or inside a core reset. `make handoff` writes the
+1.2 views, `make handoff-1.1` and `make handoff-1.0` the earlier ones.
+
+Release 1.2 is commit 33d02b4 and run T (`runs/release.rst`,
+`runs/eco_sram_clock_gate.rst`). Run T was `make signoff` in a clean clone
+of 33d02b4 until the 1.1 ECO build had ended. Its `make -j 2` phases had run
+one after the other there, because the sub-makes read the flow's
+`.NOTPARALLEL`, so the make was stopped and the remaining steps were run by
+hand on the same checkout and build folder, side by side, in the order that
+`scripts/make_signoff.sh` (commit 71be949) now gives `make signoff`. That
+form has not run whole.
 
 | Target | Specification | Measured | Commit, run | State |
 |---|---|---|---|---|
-| Workload power | as the plan derives: at most 83.0 mW, macros at most 48.5 mW | 81.7 mW against 156.3 mW in 1.1; macros 47.9 mW against 122.1 mW (estimates) | 3178047, run G1 (`runs/eco_sram_clock_gate.rst`) | met |
-| Static IR drop | at most 3% per rail | VDD 1.13%, VSS 1.19% (estimate, func workload) | 3178047, run G1 | met |
-| Size of the change | added at most 30, removed at most 18, moved 0, rerouted at most 350 | 24, 18, 0, 165 | 3178047, run G1 | met |
-| Macro clock arrival | within 5 ps of 1.1 at SS and FF | 21 of 24 pins; `u_reorder_mem_l2_lo` +9 to +11.5 ps, `u_jitter_mem_s0_a` +7.1 ps late at FF | 3178047, run G1 | open |
-| Setup SS; hold FF | own margins +10 and +5 ps | +17.2 ps; +4.1 ps on `u_reorder_mem_l2_lo` | 3178047, run G1 | hold open |
-| Whole sign-off | SIGNOFF PASS | SIGNOFF FAIL, 27 passed: `frozen` (the macros were not yet exceptions, fixed in 1830b21, not rerun); mutants 25 of 30 and 12 of 20, on the pending list with a `tool:` reason | 3178047, run G1 | open |
-| Bench, coverage of the patched RTL | 1.1 bench unchanged, 90% | 12 of 12 runs, also on both netlists; 100% lines, 99.70% branches | 3178047, run G1 | met |
-| Clean `make signoff` of all three | at most 5 hours | not run | | open |
+| `make signoff` of all three | SIGNOFF PASS and the own checks on 1.0.1, 1.1 and 1.2, at most 5 hours | SIGNOFF PASS 29, 30 and 30 passed, records 19 of 19; own checks 7 of 7 on each, and 24 of 24 gated pins toggle as their enables; 4 h 52 min, the steps after the 1.1 ECO build by hand | 33d02b4, run T | met, but for the hand-run steps |
+| Workload power | as the plan derives: at most 83.0 mW, macros at most 48.5 mW | 81.7 mW against 156.3 mW in 1.1; macros 47.9 mW against 122.1 mW (estimates) | 33d02b4, run T | met |
+| Static IR drop | at most 3% per rail | VDD 1.13%, VSS 1.19% (estimate, func workload) | 33d02b4, run T | met |
+| Size of the change | added at most 30, removed at most 18, moved 0, rerouted at most 350 | 29 added (24 gates, 5 delay cells), 18 removed, 0 moved, 184 nets rerouted | 33d02b4, run T | met |
+| Macro clock arrival | within 5 ps of 1.1 at SS and FF | 21 of 24 pins; `u_reorder_mem_l2_lo` `wclk` and `rclk` +9.0 to +12.2 ps at SS and FF, `u_jitter_mem_s0_a` +7.1 ps late at FF (func, on the sign-off SPEFs) | 33d02b4, run T (`make gate-arrivals`) | open for three pins; the margins hold on their paths |
+| Setup SS; hold FF, in func, bist and shift | own margins +10 and +5 ps | setup +17.2 ps at SS; hold +5.1 ps at FF, in all three modes (estimate) | 33d02b4, run T | met, with the own margins |
+| Frozen, equivalence | the 1.1 ports, pins, outline, placement and clock tree; the ECO netlist against the patched RTL | frozen 7 of 7 (the macros, removed buffers and gates are the listed exceptions); equiv 6 of 6, 22,533 registers and 2,284 macro inputs proved | 33d02b4, run T | met |
+| Bench, coverage of the patched RTL | 1.1 bench unchanged, 90% | 12 of 12 runs, also on both netlists; 100% lines, 99.70% branches | 33d02b4, run T | met |
+| Mutants | 85% of 30, 70% of 20 | 27 of 30 (90.0%) and 17 of 20 (85.0%), with the gate checks; by the held bench alone 83.3% and 60.0% | 33d02b4, run T | met; at `--release`, where only the held bench counts, not met |
+| DRC, LVS | no class beyond a stock block's | DRC 0 judged markers, LVS 7 of 7 | 33d02b4, run T | met |
+| CI | under 20 minutes with the 1.2 checks | 7 of 7 steps passed in 12 min 8 s, beside run T's first stages | 33d02b4, local run of `.ci/run` with an empty HOME | met |
+
+Open in 1.2: the clock arrival of three macro clock pins moved more than
+5 ps (`runs/eco_sram_clock_gate.rst`); six mutant survivors in the memory
+wrappers and the top, and the mutant bars by the held bench alone, which
+bind at `signoff run --release` (83.3% and 60.0%); `make signoff` in its
+present form has not run whole.
 
 ## Known limits
 
@@ -258,8 +287,8 @@ which is the project's sign-off. rumur (a Debian package) is needed only for
 | `make eco-src`, `make eco-unit` | The patched copy of RTL and benches; the unit benches on it |
 | `make eco-final` | Release 1.1: synthesis of the patched RTL, the cones, extraction of the 1.0.1 wires, the ECO script, final database, GDS and timing reports in `build/eco/ahb_error/flow/` |
 | `make eco-crop` | The picture of the change in `runs/eco_ahb_error.png` |
-| `make gate-src`, `make gate-unit`, `make gate-final`, `make gate-crop`, `make gate-arrivals` | Release 1.2: the patched copy and its unit benches; synthesis, gate trial, ECO, final database, GDS and reports in `build/eco/sram_clock_gate/flow/`; the crops in `runs/`; macro clock arrivals and macro path slacks of 1.1 and 1.2 after both sign-offs |
-| `make signoff` | Every stage of 1.0.1, the 1.1 ECO and the 1.2 ECO from a clean checkout; the 1.0.1 sign-off runs beside the two ECO builds and their hand-offs, and the 1.1 and 1.2 sign-offs side by side. A sign-off is the full `signoff run` and the own checks (`scripts/own_checks.sh`: floorplan, SLVT, scan, scan simulation, clock report at SS and FF, xcheck), and for 1.2 the per-pin toggle check of the gates (`gate_activity.py`). Every check runs even when an earlier one fails, and make fails at the end if anything failed. The three-release form has not run yet |
+| `make gate-src`, `make gate-unit`, `make gate-final`, `make gate-crop`, `make gate-arrivals`, `make gate-survivors` | Release 1.2: the patched copy and its unit benches; synthesis, gate trial, ECO, hold stage, final database, GDS and reports in `build/eco/sram_clock_gate/flow/`; the crops in `runs/`; macro clock arrivals and macro path slacks of 1.1 and 1.2 after both sign-offs; what each mutant survivor of the 1.2 sign-off changes within the held bench's reach |
+| `make signoff` | Every stage of 1.0.1, the 1.1 ECO and the 1.2 ECO from a clean checkout, the three sign-offs and their own checks (`scripts/make_signoff.sh`): each finished release's hand-off and sign-off run beside the next ECO build, and the 1.2 hand-off beside the 1.2 sign-off. A sign-off is the full `signoff run` and the own checks (`scripts/own_checks.sh`: floorplan, SLVT, scan, scan simulation, clock report at SS and FF, xcheck), and for 1.2 the per-pin toggle check of the gates (`gate_activity.py`). Every step runs even when an earlier one fails, and make fails at the end if anything failed. This form has not run whole; run T ran its steps partly by hand (Release 1.2) |
 
 `build/` may be a link to a cache folder; every result is rebuilt from the
 committed files. CI runs `.ci/run`.
