@@ -401,13 +401,14 @@ the final database).
 Memory BIST
 ~~~~~~~~~~~
 
-Set ``mbist_en`` and raise ``mbist_start``, or write 1 to
-BIST_CTRL, then wait for ``mbist_done`` and read ``mbist_fail`` or
-BIST_RESULT. A pass is March C- over all 18 macros at once and took 2,571
-``clk_core`` cycles from ``mbist_start`` (run R, bench, test=bist), under the
-4,000 allowed. Stop functional traffic first, because a pass overwrites
-every macro. ``dptun_rx_bist.txt`` gives the bit of each macro in BIST_RESULT
-with its instance and place.
+Set ``mbist_en`` and raise ``mbist_start`` at least two ``clk_core`` cycles
+after ``mbist_en`` is 1, or write 1 to BIST_CTRL. Then wait for
+``mbist_done`` and read ``mbist_fail`` or BIST_RESULT. A pass is March C-
+over all 18 macros at once and took 2,571 ``clk_core`` cycles from
+``mbist_start`` (run R, bench, test=bist), under the 4,000 allowed. Stop
+functional traffic first, because a pass overwrites every macro.
+``dptun_rx_bist.txt`` gives the bit of each macro in BIST_RESULT with its
+instance and place.
 
 Power
 -----

@@ -58,11 +58,13 @@ West edge, north to south in this order, on M4 and M6:
    * - ``laneN_sop``, ``laneN_eop``
      - in
      - 1
-     - First and last word of a tunnel packet.
+     - First and last word of a tunnel packet. Ignored while
+       ``laneN_valid`` is low.
    * - ``laneN_data``
      - in
      - 32
-     - Lane word. Byte 0 is bits 7:0.
+     - Lane word. Byte 0 is bits 7:0. Ignored while ``laneN_valid`` is
+       low.
    * - ``strm_valid``, ``strm_ready``
      - out, in
      - 1
@@ -215,7 +217,8 @@ tunnel packets of one stream in sequence order.
 
 Audio sub-header, payload bytes 0 to 3: byte 0 is the frame count n, which
 must equal (length - 4) / 32, and bytes 1 to 3 are zero. Each frame holds
-eight channels of 32 bits, channel c in frame bytes 4c to 4c + 3.
+eight channels of 32 bits, channel c in frame bytes 4c to 4c + 3, with byte
+4c the least significant.
 
 Timestamp payload: bytes 0 to 3 are Maud, the source's cumulative frame count
 of the stream, and bytes 4 to 7 are Naud, the source's cumulative time in
@@ -227,26 +230,31 @@ Lane reception
 A packet whose headers pass every check is accepted when its lane has a free
 descriptor, ``ceil(length / 16)`` free words of reorder memory, and fewer than
 two earlier packets still waiting for their pad words (see below). It is
-otherwise dropped whole and counted in LANEn_DROP. The third condition only
-binds when a lane closes packets early faster than their pad words can be
-written. A packet that fails a
-header check is dropped whole and counted in LANEn_HDR_ERR.
+otherwise dropped whole and counted in LANEn_DROP. A word is freed when the
+merge reads it, and a descriptor when the merge reads its packet's last word
+or discards the packet. The third condition only binds when a lane closes
+packets early faster than their pad words can be written. A packet that fails
+a header check is dropped whole and counted in LANEn_HDR_ERR.
 
 An accepted packet is always completed to its declared length. An early
 eop, a new sop, or a valid gap longer than GAP_LIMIT cycles closes it with
 zero pad bytes, marks it as errored and counts it in LANEn_TRUNC. Words past
 the declared length are dropped, and the packet is counted once in
-LANE_OVERLEN. A new sop that closes a packet starts the next one.
+LANE_OVERLEN. A new sop that closes a packet starts the next one. A valid gap
+longer than GAP_LIMIT cycles also ends the skipping of a dropped packet and
+of words past the length, and later words are discarded and counted.
 
-Each lane has REORDER_DEPTH + 24 descriptors (40 at the planned depth of 16)
-and 128 words of 16 bytes. The 24 fixed descriptors hold a 252-byte packet on
-one lane against one-word packets every three cycles on the other two, at
-zero skew. REORDER_DEPTH sets the lane skew that the block absorbs.
+Each lane has REORDER_DEPTH + 24 descriptors (32 in the built block, at
+REORDER_DEPTH 8, and 40 at the planned depth of 16) and 128 words of 16
+bytes. The 24 fixed descriptors hold a 252-byte packet on one lane against
+one-word packets every three cycles on the other two, at zero skew.
+REORDER_DEPTH sets the lane skew that the block absorbs.
 
 Words that belong to no accepted or dropped packet are discarded and counted
 in LANEn_DISCARD, one count per word. That includes every word that arrives
 while the configuration image is not loaded (CFG_STATUS.cfg_open = 0) or
-CTRL.rx_en = 0. Reception starts at the first sop after cfg_open rises.
+CTRL.rx_en = 0, except the rest of a packet accepted before. Reception starts
+at the first sop after cfg_open rises.
 
 Order of delivery
 -----------------
@@ -262,12 +270,18 @@ therefore looks like one ahead, which 8-bit sequence numbers cannot avoid.
 - A packet earlier than E (late or repeated) is discarded and counted in
   MERGE_LATE.
 - When no lane holds E and no lane's next packet is late, and either every
-  lane holds a packet or a packet has waited SKEW_TIMEOUT + 1 cycles, E jumps
-  to the earliest number that the lanes hold. The numbers passed over are
-  added to MERGE_SKIP.
+  lane holds a packet or the merge has waited SKEW_TIMEOUT + 1 cycles, E
+  jumps to the earliest number that the lanes hold. The numbers passed over
+  are added to MERGE_SKIP.
 - After ``rst_core_n``, E is set to the earliest number held once every lane
-  holds a packet or the first packet has waited SKEW_TIMEOUT + 1 cycles. Lane
-  skew at start-up therefore loses no packet.
+  holds a packet or the merge has waited SKEW_TIMEOUT + 1 cycles. While the
+  merge waits to start or to jump, each lane keeps what fits its descriptors
+  and 128 words and drops the rest (LANEn_DROP), so lane skew at start-up
+  loses no packet within that room.
+
+The wait is counted from the first cycle in which the merge holds a packet,
+reads none and holds none numbered E. The count restarts on a read, a packet
+numbered E, empty lanes or a jump, but not on a late discard.
 
 Errored packets (truncated, padded) are delivered like others. Their pad bytes
 are zero.
@@ -282,9 +296,10 @@ last word, where it covers bytes 0 to ((length - 1) mod 16). ``strm_sop`` and
 The port moves one word per cycle while ``strm_ready`` is high. ``strm_valid``
 and the other outputs are held while ``strm_ready`` is low.
 
-Latency: for a packet delivered in order with ``strm_ready`` high, the first
-word leaves at most 16 cycles after the lane word that completes its first 16
-payload bytes.
+Latency: for a packet that is delivered in order with ``strm_ready`` high,
+has no earlier packet ahead of it in the merge and is not the first packet
+after a reset or a jump, the first word leaves at most 16 cycles after the
+lane word that completes its first 16 payload bytes.
 
 A packet behind a truncated packet on the same lane can wait longer, because
 the lane delivers its packets in order and the truncated packet's pad words
@@ -324,12 +339,18 @@ cycles while ``sdp_ready`` is high.
 
 An SDP is stored only when all 32 data bytes have arrived in fragments with
 consecutive offsets, the last one flagged, every PB correct and no fragment
-errored. A PB mismatch drops the SDP and counts SDP_ERR.parity. A fragment out
-of order, a missing last flag, a new offset-0 fragment over an incomplete SDP,
-or an errored packet drops the SDP and counts SDP_ERR.fragment. Each stream
-stores up to 32 SDPs. An SDP that arrives while its stream's store is full is
-dropped and counted in SDP_ERR.full. A nearly full SDP write queue holds back
-the tunnel data behind it, as ``strm_ready`` does, so no SDP is lost there.
+errored. A PB mismatch drops the SDP and counts SDP_ERR.parity. A fragment
+out of order, a missing last flag, a new offset-0 fragment over an
+incomplete SDP, or an errored packet drops the SDP and counts
+SDP_ERR.fragment. A drop on a fragment without the last flag discards the
+stream's later fragments silently until one with the last flag or offset 0
+arrives. A drop on a fragment with the last flag leaves the stream idle.
+Each stream stores up to 32 SDPs. An SDP stops counting against its store
+once its header beat has left for the egress register, so with ``sdp_ready``
+low one stream can hold 33. An SDP that arrives while its stream's store is
+full is dropped and counted in SDP_ERR.full. A nearly full SDP write queue
+holds back the tunnel data behind it, as ``strm_ready`` does, so no SDP is
+lost there.
 
 Audio egress
 ------------
@@ -345,7 +366,7 @@ A 40-bit NCO per stream adds its frequency word to its accumulator every core
 cycle. Each carry paces one frame out, as four beats (pairs 0 to 3). The frame
 rate is therefore F x 1.25 GHz / 2^40 for a word F. A pace that arrives while
 the previous frame is still waiting for ``audS_ready`` is kept and served
-next.
+next. The spacing of beats and frames at the port is free.
 
 Output starts once the buffer holds AUD_START frames, and the level then stays
 near AUD_START while the loop is locked. A pace that finds the buffer empty is
@@ -371,8 +392,9 @@ writes to read-only registers. Release 1.1 answers these with ERROR, as
 described under Error response below. IDLE and BUSY transfers get a zero-wait
 OKAY. Reads return the addressed register in the data phase with no wait
 state, except in one case: when a read's address phase coincides with the
-data phase of a write to the same register, the slave inserts one wait state
-and returns the written value.
+data phase of a write to the same configuration register (0x004 to 0x02C),
+the slave inserts one wait state and returns the written value. An erroring
+write or a BIST_CTRL write adds no wait state.
 
 .. list-table::
    :header-rows: 1
@@ -579,8 +601,8 @@ Resets
        its values and sends its image again.
      - Lane words are discarded and counted from the first core cycle after
        release until the image is loaded; reception starts at the next sop.
-       Every egress valid is low from the assertion until new data is
-       delivered.
+       Every egress valid is low from the first ``clk_core`` edge after
+       the assertion until new data is delivered.
    * - ``hresetn`` alone
      - The register bank returns to its reset values. The core keeps its
        data path and counters, and closes its lanes to new packets until the
@@ -620,13 +642,14 @@ Memory BIST
 -----------
 
 A BIST pass runs March C- (10 operations per address) over 256 addresses on
-all 18 macros at once; the 128-word macros take no part above address 127. You
-start it with ``mbist_start`` while ``mbist_en`` is 1, or by writing 1 to
-BIST_CTRL. ``mbist_done`` rises at the end of the pass and stays high until
-the next start, and ``mbist_fail`` then shows whether any macro failed.
-BIST_STATUS and BIST_RESULT give the same results on AHB. A pass takes about
-2,600 ``clk_core`` cycles, under the 4,000 allowed. Functional traffic must be
-stopped during a pass.
+all 18 macros at once; the 128-word macros take no part above address 127.
+You start it with ``mbist_start`` while ``mbist_en`` is 1, or by writing 1 to
+BIST_CTRL. Raise ``mbist_start`` at least two ``clk_core`` cycles after
+``mbist_en`` is 1. ``mbist_done`` rises at the end of the pass and stays high
+until the next start or ``rst_core_n``, and ``mbist_fail`` then shows whether
+any macro failed. BIST_STATUS and BIST_RESULT give the same results on AHB. A
+pass takes about 2,600 ``clk_core`` cycles, under the 4,000 allowed.
+Functional traffic must be stopped during a pass.
 
 Every start gives one pass, and no reset starts one. A pass overwrites every
 address and leaves 0 in all of them, so frames that a jitter buffer holds when

@@ -102,7 +102,7 @@ bist_cmp       1     out    read with compare
 bist_data      1     out    data background bit
 bist_addr      8     out    address
 bist_fail      18    in     collars' sticky fail bits, macro numbering as BIST_RESULT
-mbist_done     1     out    pass finished, sticky until the next start
+mbist_done     1     out    pass finished, sticky until the next start or ``rst``
 mbist_fail     1     out    OR of the fail bits at done
 result         18    out    fail bits, registered
 ============== ===== ====== ==========================================================
@@ -193,7 +193,8 @@ Cycle Address phase    Data phase       hreadyout hrdata
 ===== ================ ================ ========= ==============
 
 Reads of any other register, including CFG_STATUS after a write, stay
-zero-wait. ``hreadyout`` is high during reset.
+zero-wait. An erroring write or a BIST_CTRL write adds no wait state.
+``hreadyout`` is high during reset.
 
 Configuration handshake
 -----------------------

@@ -119,11 +119,9 @@ one cycle. ``wr_ptr`` reports the written prefix. It gives the first pending
 pad address, or the data pointer when no pad is pending, and a region that is
 still in the register counts as pending. With two regions pending, again
 counting the register, a new packet is dropped, because its own truncation
-would need a third region.
-This only happens when a lane closes packets early faster than the pad words
-can be written, for example a run of 252-byte packets each cut after one
-word. The interface specification, section Lane reception, does not list this
-drop.
+would need a third region. This only happens when a lane closes packets
+early faster than the pad words can be written, for example a run of
+252-byte packets each cut after one word.
 
 Gate and discards
 ~~~~~~~~~~~~~~~~~
@@ -234,8 +232,9 @@ no head has appeared or been popped, and E has not changed, since the flags
 were computed.
 
 The timeout counter runs while the merge waits with at least one head and no
-match. It is cleared by any progress. The jump is taken ``cfg_skew_timeout`` + 1
-cycles after the first cycle of the wait.
+match. It is cleared by a read, by a head equal to E, by a jump and when no
+lane holds a head, but not by a late discard. The jump is taken
+``cfg_skew_timeout`` + 1 cycles after the first cycle of the wait.
 
 Read pipeline and output buffer
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -219,9 +219,10 @@ Each stream has three assembly states. It is idle, it is assembling an SDP
 (with the offset it expects next), or it is discarding the rest of a dropped
 SDP. Fragments are checked at their first word. The first row of the table
 applies on its own, and the other rows are tried in order until one matches.
-Each dropped SDP is counted once. A stream that drops an SDP discards its
-later fragments silently until a fragment with the last flag or one with
-offset 0 arrives.
+Each dropped SDP is counted once. A drop on a fragment without the last flag
+discards the stream's later fragments silently until one with the last flag
+or offset 0 arrives. A drop on a fragment with the last flag leaves the
+stream idle.
 
 ========================================== ============================ =============
 Condition                                  Action                       Event
@@ -267,12 +268,14 @@ The data of an SDP goes to slot ``wr_slot`` as it arrives. A dropped SDP's
 slot is reused by the next SDP of the stream, which writes all four beats
 again before its own commit. An over-long fragment wraps its beat numbers
 inside its own slot, which is then dropped. An SDP becomes visible to the
-egress when its commit-tagged beat is written. Its slot is freed when its
-header beat leaves. The store is full, and the next SDP of the stream is
-dropped at its first fragment, while 32 complete SDPs of the stream have not
-sent their header beat. The full flag is a flop that includes the commit
-decided in the same cycle, so back-to-back fragments of one stream see every
-earlier commit.
+egress when its commit-tagged beat is written. Its data beats are then read
+from the store, and the SDP stops counting against its store once its header
+beat has left for the SDP egress register. The store is full, and the next
+SDP of the stream is dropped at its first fragment, while 32 complete SDPs
+of the stream have not sent their header beat, so with ``sdp_ready`` low one
+stream can hold 33. The full flag is a flop that includes the commit decided
+in the same cycle, so back-to-back fragments of one stream see every earlier
+commit.
 
 Write FIFO and in_ready
 ~~~~~~~~~~~~~~~~~~~~~~~
