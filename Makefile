@@ -13,12 +13,13 @@ export TMPDIR := /tmp
 
 all: place
 
-# checks that CI runs on every landing, for release 1.0 and for the 1.1 and 1.2 ECOs
+# checks that CI runs on every landing, for release 1.0 and for the 1.1, 1.2 and 1.3 ECOs
 test:
 	status=0; \
 	signoff run $(CONFIG) -j $(JOBS) --only lock,design,bench,coverage,mutants --out build/signoff/test || status=1; \
 	$(MAKE) eco-test || status=1; \
 	$(MAKE) gate-test || status=1; \
+	$(MAKE) bist-test || status=1; \
 	exit $$status
 
 # reorder protocol models, outside CI
@@ -36,9 +37,11 @@ xcheck:
 include flow/flow.mk
 include eco/ahb_error/eco.mk
 include eco/sram_clock_gate/eco.mk
+include eco/bist_start/eco.mk
 
-# the 1.1 views go beside the 1.2 ones
+# the 1.1 and 1.2 views go beside the 1.3 ones
 ECO_HANDOFF := build/handoff_1_1
+GATE_HANDOFF := build/handoff_1_2
 
 # CI stops after global placement and scan stitching, and judges that database
 CI_DB := $(FLOW_BUILD)/3_1_scan.odb
@@ -56,14 +59,16 @@ check-floorplan: $(CI_DB)
 check-slvt: $(CI_DB)
 	CHECK_DB=$(CI_DB) openroad -no_init -exit scripts/check_slvt.tcl
 
-# release 1.2 views, and the earlier ones under their own targets
-.PHONY: handoff handoff-1.1
-handoff: gate-handoff
+# release 1.3 views, and the earlier ones under their own targets
+.PHONY: handoff handoff-1.1 handoff-1.2
+handoff: bist-handoff
 
 handoff-1.1: eco-handoff
 
-# Every stage of 1.0.1, the 1.1 ECO and the 1.2 ECO from a clean checkout,
-# the three sign-offs and their own checks (scripts/make_signoff.sh): each
+handoff-1.2: gate-handoff
+
+# Every stage of 1.0.1 and the 1.1, 1.2 and 1.3 ECOs from a clean checkout,
+# the four sign-offs and their own checks (scripts/make_signoff.sh): each
 # finished release's hand-off and sign-off run beside the next ECO build, at
 # SIGNOFF_JOBS threads beside the flow's eight. Each step runs even when an
 # earlier one fails, and make fails at the end.
@@ -73,14 +78,17 @@ SIGNOFF_STATUS := build/signoff/status
 signoff:
 	MAKE="$(MAKE)" SIGNOFF_STATUS=$(SIGNOFF_STATUS) bash scripts/make_signoff.sh
 
-.PHONY: signoff-1.0 signoff-1.1 signoff-1.2
+.PHONY: signoff-1.0 signoff-1.1 signoff-1.2 signoff-1.3
 
-# sign-off and own checks of one release, its verdict in the status folder:
-# passed only with SIGNOFF PASS (an open item exits 0) and every own check
+# Sign-off and own checks of one release, its verdict in the status folder:
+# passed only with SIGNOFF PASS (an open item exits 0) and every own check.
+# The first sign-off of a configuration with no rows in runs/signoff.csv
+# records its figures (--record), to be committed; later ones compare.
 define release_signoff
 	@mkdir -p $(SIGNOFF_STATUS)
-	@status=0; set -o pipefail; \
-	signoff run $(1) -j $(SIGNOFF_JOBS) --out $(2) 2>&1 | tee $(2).log || status=1; \
+	@status=0; set -o pipefail; record=; \
+	grep -q "^$$(basename $(1) .toml)," runs/signoff.csv || record=--record; \
+	signoff run $(1) -j $(SIGNOFF_JOBS) $$record --out $(2) 2>&1 | tee $(2).log || status=1; \
 	tail -n 1 $(2).log | grep -q '^SIGNOFF PASS' || status=1; \
 	bash scripts/own_checks.sh $(3) $(4) || status=1; \
 	$(if $(6),$(6) || status=1;) \
@@ -95,6 +103,9 @@ signoff-1.1:
 
 signoff-1.2:
 	$(call release_signoff,$(GATE_CONFIG),$(GATE_SIGNOFF_OUT),$(GATE_BUILD),$(GATE_SRC)/rtl,1.2,$(GATE_ACTIVITY))
+
+signoff-1.3:
+	$(call release_signoff,$(BIST_CONFIG),$(BIST_SIGNOFF_OUT),$(BIST_BUILD),$(BIST_SRC)/rtl,1.3,$(BIST_ACTIVITY))
 
 # layout picture for the README
 layout-png: $(FLOW_BUILD)/6_final.odb

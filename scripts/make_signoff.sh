@@ -1,14 +1,14 @@
 #!/bin/bash
-# make signoff: every stage of 1.0.1, the 1.1 ECO and the 1.2 ECO from a
-# clean checkout, the three sign-offs and their own checks.
+# make signoff: every stage of 1.0.1 and the 1.1, 1.2 and 1.3 ECOs from a
+# clean checkout, the four sign-offs and their own checks.
 #
 # The flow's stages run one after another even under make -j (.NOTPARALLEL
 # in flow/flow.mk), so the parts that run side by side are separate make
 # processes here. The ECO builds form the critical path (final, eco-final,
-# gate-final, signoff-1.2); beside them one lane takes each finished
-# release's hand-off and sign-off, at SIGNOFF_JOBS threads beside the
-# flow's eight, and the 1.2 hand-off runs beside the 1.2 sign-off once the
-# 1.1 sign-off is done. Each sibling starts only when what it reads is
+# gate-final, bist-final, signoff-1.3); beside them one lane takes each
+# finished release's hand-off and sign-off, at SIGNOFF_JOBS threads beside
+# the flow's eight, and the 1.3 hand-off runs beside the 1.3 sign-off once
+# the 1.2 sign-off is done. Each sibling starts only when what it reads is
 # built, so no two make processes build the same file. Every step runs even
 # when an earlier one fails; the exit status is 1 if a step or a release
 # failed. Usage, from the project's root: MAKE=make SIGNOFF_STATUS=DIR bash
@@ -38,13 +38,17 @@ run gate-final & gate=$!
 wait $lane
 ( run handoff-1.1; run signoff-1.1 ) & lane=$!
 wait $gate
-run signoff-1.2 & last=$!
+run bist-final & bist=$!
+wait $lane
+( run handoff-1.2; run signoff-1.2 ) & lane=$!
+wait $bist
+run signoff-1.3 & last=$!
 wait $lane
 run handoff
 wait $last
 
 status=0
-for release in 1.0 1.1 1.2; do
+for release in 1.0 1.1 1.2 1.3; do
   result=$(cat "$status_dir/$release" 2>/dev/null || echo "not run")
   echo "signoff: release $release $result"
   [ "$result" = passed ] || status=1
