@@ -429,18 +429,21 @@ foreach inst $new_cells {
 }
 
 # Repair slew, load and hold on the new nets alone: every 1.2 cell and net is
-# held by dont_touch, the changed registers' D nets aside. The hold margin is
-# the 1.1 ECO's. The flag is cleared again after the repair, or
+# held by dont_touch, the changed registers and their D nets aside. The hold
+# margin is the 1.1 ECO's. The flag is cleared again after the repair, or
 # global_connect would leave the new cells and fillers off the held supply
 # nets.
 set free_nets {}
+set free_registers {}
 foreach target $cone_targets {
     lassign $target kind name
-    lappend free_nets [[[find_register $name] findITerm D] getNet]
+    set register [find_register $name]
+    lappend free_registers $register
+    lappend free_nets [[$register findITerm D] getNet]
 }
 set held {}
 foreach inst [$block getInsts] {
-    if {[info exists before([$inst getName])] && ![$inst isDoNotTouch]} {
+    if {[info exists before([$inst getName])] && ![$inst isDoNotTouch] && $inst ni $free_registers} {
         lappend held $inst
     }
 }
