@@ -33,11 +33,12 @@ run R, bench                     The testbench runs of the whole sign-off.
 Hand-off views
 --------------
 
-``make handoff-1.0`` writes every view of release 1.0.1 from its final
-database into ``build/handoff_1_0/`` (or the directory that ``HANDOFF``
-names), and ``make handoff`` writes the same views of release 1.1 from the
-ECO database into ``build/handoff/``. Both stop on the first view that fails
-its check.
+``make handoff`` writes every view of release 1.3 from its ECO database
+into ``build/handoff/`` (or the directory that ``HANDOFF`` names). ``make
+handoff-1.2``, ``make handoff-1.1`` and ``make handoff-1.0`` write the same
+views of the earlier releases into ``build/handoff_1_2/``,
+``build/handoff_1_1/`` and ``build/handoff_1_0/``. Each stops on the first
+view that fails its check.
 
 .. list-table::
    :header-rows: 1
@@ -462,7 +463,7 @@ read or write registers with byte or halfword accesses, or probe unmapped
 offsets, must be changed before they run on 1.1.
 
 For chip timing, ``hresp`` is now a registered output. The 1.1 timing views
-from ``make handoff`` carry its clock-to-output arc, and it takes the AHB
+from ``make handoff-1.1`` carry its clock-to-output arc, and it takes the AHB
 output budget like ``hreadyout``:
 
 ========================= ===================== ===================== ==========
@@ -511,8 +512,8 @@ and their clock branches keep their 1.1 cells and places, though some of
 their nets were routed again where they share a routing cell with a changed
 pin. Take the port arcs from the 1.2 timing views. The block's worst setup slack is +17.2 ps at SS and its worst hold slack
 +5.1 ps at FF, in func, bist and shift (run T, sign-off). Use the 1.2
-netlist, SPEF, scan description and timing views from ``make handoff``
-together with the 1.2 GDS; the scan chains are 1.1's, since the gates' test
+netlist, SPEF, scan description and timing views from ``make
+handoff-1.2`` together with the 1.2 GDS; the scan chains are 1.1's, since the gates' test
 input ``test_en`` holds every macro clock running in shift and capture.
 
 =========== ============== ================================ ============
@@ -520,5 +521,5 @@ Release     Commit         Release run                      Views
 =========== ============== ================================ ============
 1.0.1       b832bcc        run R                            ``make handoff-1.0``
 1.1         7af7073        run S                            ``make handoff-1.1``
-1.2         33d02b4        run T                            ``make handoff``
+1.2         33d02b4        run T                            ``make handoff-1.2``
 =========== ============== ================================ ============

@@ -205,14 +205,14 @@ the edges on which the macro does something.
 Gates
 ~~~~~
 
-================ ===== ====== ===================== ==================== =========================
-Wrapper          Count Pin    Gate (``clk_gate``)   Enable               Test input
-================ ===== ====== ===================== ==================== =========================
-sram_rf128x64    6     wclk   ``u_wclk_gate``       ``we_q``             ``test_en``
-sram_rf128x64    6     rclk   ``u_rclk_gate``       ``re_q``             ``test_en``
-sram_sp256x128   8     clk    ``u_clk_gate``        ``mem_ce`` (``ce_q``) ``test_en``
-sram_sp128x64    4     clk    ``u_clk_gate``        ``mem_ce`` (``ce_q``) ``test_en``
-================ ===== ====== ===================== ==================== =========================
+================ ===== ====== ===================== ====================== =========================
+Wrapper          Count Pin    Gate (``clk_gate``)   Enable                 Test input
+================ ===== ====== ===================== ====================== =========================
+sram_rf128x64    6     wclk   ``u_wclk_gate``       ``we_q``               ``test_en``
+sram_rf128x64    6     rclk   ``u_rclk_gate``       ``re_q``               ``test_en``
+sram_sp256x128   8     clk    ``u_clk_gate``        ``mem_ce`` (``ce_q``)  ``test_en``
+sram_sp128x64    4     clk    ``u_clk_gate``        ``mem_ce`` (``ce_q``)  ``test_en``
+================ ===== ====== ===================== ====================== =========================
 
 Each wrapper gains one input, ``test_en``, which the top drives from its
 existing ``test_en = test_mode | scan_en``, as for the 304 clock gates of
@@ -424,3 +424,57 @@ buffers removed (at most 18), no cell moved, at most 350 nets routed again
 (the 24 new clock nets, the 18 buffer input nets, the 24 enable nets, the
 test nets, and the nets that touch a pin on a gcell line, 173 in 1.1's ECO),
 power at most 83.0 mW and macro power at most 48.5 mW.
+
+Release 1.3: BIST start across a core reset
+-------------------------------------------
+
+Release 1.3 is a logic ECO on the 1.2 final database. A pass starts on a
+rising edge of ``mbist_start`` itself, seen while ``mbist_en`` is 1, and a
+core reset never starts one. The interface specification (Memory BIST) says
+that every start gives one pass and that no reset starts one.
+
+The start pin. In ``mbist_ctrl`` the pins' synchronizer ``pin_sync`` is not
+reset, so it keeps following both pins while ``rst`` is high, and the edge
+flop ``start_pin_seen_q`` resets to 1. At the release the synchronizer
+already shows the pin's level and the edge flop reads "seen high", so a pin
+held high across the reset gives no edge. Once the pin has been seen low,
+its next rise starts a pass, as before. ``mbist_en`` rising while the start
+pin is high still starts nothing, because the edge flop follows the pin
+whatever ``mbist_en`` is. ``sync_2ff`` takes a parameter ``RESET``, 1 by
+default, so every other synchronizer keeps its reset.
+
+================================ ======================= =======================
+Register                         1.2                     1.3
+================================ ======================= =======================
+``u_mbist.pin_sync.meta[1:0]``   reset to 0              no reset
+``u_mbist.pin_sync.sync[1:0]``   reset to 0              no reset
+``u_mbist.start_pin_seen_q``     reset to 0              reset to 1
+================================ ======================= =======================
+
+Other edge detectors. The BIST_CTRL toggle has the same shape, a toggle
+flop in hclk and an edge flop behind a synchronizer in clk_core. Both ends
+are cleared by the same two resets (``hclk_link_rst`` and
+``core_link_rst``), to 0, so the core end leaves reset reading the cleared
+toggle and gives no pulse, for resets of at least two hclk cycles (Register
+bank and memory BIST, Resets). It stays as it is. The two four-phase
+handshakes compare levels, not edges, and a core reset sends the image
+again by design. No other flop in the RTL takes an edge behind a reset
+synchronizer.
+
+ECO. The five flops keep their cells, places, clocks and scan positions;
+only their D inputs change. The resynthesized netlist names them by their
+new reset kind (``$_DFF_P_``, ``$_SDFF_PP1_``), so ``eco/bist_start/eco.tcl``
+finds each by its name without the kind. Their fan-in cones are matched
+against the database: a cone cell whose function and input signals the
+database already has (the reset mux of ``core_rst``) is taken from it, a
+buffer is the signal it buffers, and the rest is copied beside the flops on
+the nearest buffered copy of each input. The five reset gates ahead of the
+flops then drive nothing and are removed. A trial of this matching on the
+1.0.1 placement copied an inverter on each synchronizer stage and one NAND
+on the edge flop, and removed the five gates. New nets get the 1.1 ECO's
+repair of slew, load and hold with every other cell and net held.
+
+ECO goals, set from this plan before the first ECO run: at most 12 cells
+added (the three copies and repair buffers), at most 12 removed (the five
+gates and any buffer that fed only them), no cell moved, at most 300 nets
+routed again, and the 1.2 power goals.

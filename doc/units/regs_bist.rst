@@ -335,7 +335,11 @@ Memory BIST
 
 A pass is started by a rising edge on the ``mbist_start`` pin while
 ``mbist_en`` is 1 (both pins go through a ``sync_2ff``), or by a write of 1 to
-BIST_CTRL. A start while a pass is running is ignored. The write toggles a
+BIST_CTRL. A start while a pass is running is ignored. In release 1.3 the
+pins' synchronizer is not reset and the edge flop ``start_pin_seen_q`` resets
+to 1, so an edge counts only once the pin has been seen low after a reset,
+and a pin held high across a core reset starts nothing. In releases 1.0 to
+1.2 both are reset to 0, and such a reset starts a pass when it ends. The write toggles a
 flop in hclk. The core synchronizes the toggle and turns each change into
 one ``bist_start_req`` pulse, 2 to 3 clk_core cycles after the write's
 data phase.
@@ -386,4 +390,5 @@ snapshot age and the BIST start pulses.
 independent list, with behavioural collars of 3-cycle read latency. It runs
 a clean pass, a stuck-at fault, an address fault that only a down element
 finds, a fault that only the last read finds, a start while running, and a
-reset during a pass.
+reset during a pass. In release 1.3 it also checks that ``mbist_en`` rising
+under a high start pin and a reset with both pins held high start nothing.

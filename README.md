@@ -272,7 +272,7 @@ which is the project's sign-off. rumur (a Debian package) is needed only for
 
 | Command | What it does |
 |---|---|
-| `make test` | The test command: `signoff run --only lock,design,bench,coverage,mutants` of the 1.0.1 configuration, then `make eco-test` and `make gate-test`, the same checks of the 1.1 and 1.2 configurations on their patched copies |
+| `make test` | The test command: `signoff run --only lock,design,bench,coverage,mutants` of the 1.0.1 configuration, then `make eco-test`, `make gate-test` and `make bist-test`, the same checks of the 1.1, 1.2 and 1.3 configurations on their patched copies |
 | `make place` | Synthesis, floorplan, pins, taps, power grid, scan swap, global placement, scan stitch, repair and detailed placement, with timing reports by mode and the floorplan checks |
 | `make early` | `signoff run --early` on the placed database |
 | `make check-floorplan`, `make check-slvt`, `make xcheck` | Own checks: floorplan and scan targets, SLVT share, four-state simulation after reset |
@@ -280,15 +280,16 @@ which is the project's sign-off. rumur (a Debian package) is needed only for
 | `make model` | Murphi models of the reorder protocol (outside CI) |
 | `make cts route final` | Clock tree, routing, fill, the ECO stage, final database and GDS |
 | `make eco` | The ECO stage alone: repairs on the routed, filled database with its own extraction, incremental route and fill (`5_4_eco.odb`) |
-| `make handoff` | Release 1.2: GDS, LEF, Liberty, netlist, SPEF, SDC, scan, BIST and pin views of the 1.2 ECO database in `build/handoff/`, with the LEF and pin-list checks |
-| `make handoff-1.1`, `make handoff-1.0` | The same views of releases 1.1 and 1.0.1 in `build/handoff_1_1/` and `build/handoff_1_0/` |
+| `make handoff` | Release 1.3: GDS, LEF, Liberty, netlist, SPEF, SDC, scan, BIST and pin views of the 1.3 ECO database in `build/handoff/`, with the LEF and pin-list checks |
+| `make handoff-1.2`, `make handoff-1.1`, `make handoff-1.0` | The same views of releases 1.2, 1.1 and 1.0.1 in `build/handoff_1_2/`, `build/handoff_1_1/` and `build/handoff_1_0/` |
 | `make check-lef`, `make check-west-pins` | The hand-off's LEF against the database, and its west pin list against the interface specification |
 | `make layout-png` | The README's layout picture from the final database |
 | `make eco-src`, `make eco-unit` | The patched copy of RTL and benches; the unit benches on it |
 | `make eco-final` | Release 1.1: synthesis of the patched RTL, the cones, extraction of the 1.0.1 wires, the ECO script, final database, GDS and timing reports in `build/eco/ahb_error/flow/` |
 | `make eco-crop` | The picture of the change in `runs/eco_ahb_error.png` |
 | `make gate-src`, `make gate-unit`, `make gate-final`, `make gate-crop`, `make gate-arrivals`, `make gate-survivors` | Release 1.2: the patched copy and its unit benches; synthesis, gate trial, ECO, hold stage, final database, GDS and reports in `build/eco/sram_clock_gate/flow/`; the crops in `runs/`; macro clock arrivals and macro path slacks of 1.1 and 1.2 after both sign-offs; what each mutant survivor of the 1.2 sign-off changes within the held bench's reach |
-| `make signoff` | Every stage of 1.0.1, the 1.1 ECO and the 1.2 ECO from a clean checkout, the three sign-offs and their own checks (`scripts/make_signoff.sh`): each finished release's hand-off and sign-off run beside the next ECO build, and the 1.2 hand-off beside the 1.2 sign-off. A sign-off is the full `signoff run` and the own checks (`scripts/own_checks.sh`: floorplan, SLVT, scan, scan simulation, clock report at SS and FF, xcheck), and for 1.2 the per-pin toggle check of the gates (`gate_activity.py`). Every step runs even when an earlier one fails, and make fails at the end if anything failed. This form has not run whole; run T ran its steps partly by hand (Release 1.2) |
+| `make bist-src`, `make bist-unit`, `make bist-final`, `make bist-test` | Release 1.3: the patched copy and its unit benches; synthesis, cones, extraction of the 1.2 wires, the ECO script, final database, GDS and reports in `build/eco/bist_start/flow/`; the configuration's bench, coverage and mutants |
+| `make signoff` | Every stage of 1.0.1 and the 1.1, 1.2 and 1.3 ECOs from a clean checkout, the four sign-offs and their own checks (`scripts/make_signoff.sh`): each finished release's hand-off and sign-off run beside the next ECO build, and the 1.3 hand-off beside the 1.3 sign-off. A sign-off is the full `signoff run` and the own checks (`scripts/own_checks.sh`: floorplan, SLVT, scan, scan simulation, clock report at SS and FF, xcheck), and for 1.2 and 1.3 the per-pin toggle check of the gates (`gate_activity.py`). A configuration's first sign-off, with no rows in `runs/signoff.csv`, records its figures. Every step runs even when an earlier one fails, and make fails at the end if anything failed |
 
 `build/` may be a link to a cache folder; every result is rebuilt from the
 committed files. CI runs `.ci/run`.
