@@ -69,9 +69,10 @@ handoff-1.2: gate-handoff
 
 # Every stage of 1.0.1 and the 1.1, 1.2 and 1.3 ECOs from a clean checkout,
 # the four sign-offs and their own checks (scripts/make_signoff.sh): each
-# finished release's hand-off and sign-off run beside the next ECO build, at
-# SIGNOFF_JOBS threads beside the flow's eight. Each step runs even when an
-# earlier one fails, and make fails at the end.
+# finished release's hand-off runs beside the next ECO build, and the
+# sign-offs, at SIGNOFF_JOBS threads, follow one another after the last ECO,
+# never beside a route, for memory. Each step runs even when an earlier one
+# fails, and make fails at the end.
 SIGNOFF_JOBS ?= 7
 SIGNOFF_STATUS := build/signoff/status
 

@@ -4,14 +4,15 @@
 #
 # The flow's stages run one after another even under make -j (.NOTPARALLEL
 # in flow/flow.mk), so the parts that run side by side are separate make
-# processes here. The ECO builds form the critical path (final, eco-final,
-# gate-final, bist-final, signoff-1.3); beside them one lane takes each
-# finished release's hand-off and sign-off, at SIGNOFF_JOBS threads beside
-# the flow's eight, and the 1.3 hand-off runs beside the 1.3 sign-off once
-# the 1.2 sign-off is done. Each sibling starts only when what it reads is
-# built, so no two make processes build the same file. Every step runs even
-# when an earlier one fails; the exit status is 1 if a step or a release
-# failed. Usage, from the project's root: MAKE=make SIGNOFF_STATUS=DIR bash
+# processes here. A detailed route takes about 21 GB and a sign-off about as
+# much, so no ECO build runs beside a sign-off: in run U the 1.3 ECO's route
+# beside the 1.2 sign-off was killed for memory. Each finished release's
+# hand-off runs beside the next ECO build, the sign-offs follow one after
+# another once the last ECO is built, and the 1.3 hand-off runs beside the
+# first of them. Each sibling starts only when what it reads is built, so no
+# two make processes build the same file. Every step runs even when an
+# earlier one fails; the exit status is 1 if a step or a release failed.
+# Usage, from the project's root: MAKE=make SIGNOFF_STATUS=DIR bash
 # scripts/make_signoff.sh (the Makefile's signoff target sets both).
 set -u
 make=${MAKE:-make}
@@ -32,20 +33,21 @@ run() {
 }
 
 run final
-( run handoff-1.0; run signoff-1.0 ) & lane=$!
+run handoff-1.0 & lane=$!
 run eco-final
-run gate-final & gate=$!
 wait $lane
-( run handoff-1.1; run signoff-1.1 ) & lane=$!
-wait $gate
-run bist-final & bist=$!
+run handoff-1.1 & lane=$!
+run gate-final
 wait $lane
-( run handoff-1.2; run signoff-1.2 ) & lane=$!
-wait $bist
-run signoff-1.3 & last=$!
+run handoff-1.2 & lane=$!
+run bist-final
 wait $lane
-run handoff
-wait $last
+run handoff & lane=$!
+run signoff-1.0
+run signoff-1.1
+run signoff-1.2
+run signoff-1.3
+wait $lane
 
 status=0
 for release in 1.0 1.1 1.2 1.3; do

@@ -289,7 +289,7 @@ which is the project's sign-off. rumur (a Debian package) is needed only for
 | `make eco-crop` | The picture of the change in `runs/eco_ahb_error.png` |
 | `make gate-src`, `make gate-unit`, `make gate-final`, `make gate-crop`, `make gate-arrivals`, `make gate-survivors` | Release 1.2: the patched copy and its unit benches; synthesis, gate trial, ECO, hold stage, final database, GDS and reports in `build/eco/sram_clock_gate/flow/`; the crops in `runs/`; macro clock arrivals and macro path slacks of 1.1 and 1.2 after both sign-offs; what each mutant survivor of the 1.2 sign-off changes within the held bench's reach |
 | `make bist-src`, `make bist-unit`, `make bist-final`, `make bist-test` | Release 1.3: the patched copy and its unit benches; synthesis, cones, extraction of the 1.2 wires, the ECO script, final database, GDS and reports in `build/eco/bist_start/flow/`; the configuration's bench, coverage and mutants |
-| `make signoff` | Every stage of 1.0.1 and the 1.1, 1.2 and 1.3 ECOs from a clean checkout, the four sign-offs and their own checks (`scripts/make_signoff.sh`): each finished release's hand-off and sign-off run beside the next ECO build, and the 1.3 hand-off beside the 1.3 sign-off. A sign-off is the full `signoff run` and the own checks (`scripts/own_checks.sh`: floorplan, SLVT, scan, scan simulation, clock report at SS and FF, xcheck), and for 1.2 and 1.3 the per-pin toggle check of the gates (`gate_activity.py`). A configuration's first sign-off, with no rows in `runs/signoff.csv`, records its figures. Every step runs even when an earlier one fails, and make fails at the end if anything failed |
+| `make signoff` | Every stage of 1.0.1 and the 1.1, 1.2 and 1.3 ECOs from a clean checkout, the four sign-offs and their own checks (`scripts/make_signoff.sh`): each finished release's hand-off runs beside the next ECO build, and the four sign-offs follow one another after the last ECO build, the 1.3 hand-off beside the first, so that no sign-off runs beside a detailed route (about 21 GB each). A sign-off is the full `signoff run` and the own checks (`scripts/own_checks.sh`: floorplan, SLVT, scan, scan simulation, clock report at SS and FF, xcheck), and for 1.2 and 1.3 the per-pin toggle check of the gates (`gate_activity.py`). A configuration's first sign-off, with no rows in `runs/signoff.csv`, records its figures. Every step runs even when an earlier one fails, and make fails at the end if anything failed |
 
 `build/` may be a link to a cache folder; every result is rebuilt from the
 committed files. CI runs `.ci/run`.
