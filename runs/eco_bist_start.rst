@@ -80,3 +80,48 @@ leaves its target registers. The second trial then ran through::
 Its final database and reports were not made: a make of them with
 ``GATE_BUILD`` pointed at the 1.0.1 folder began to build the 1.1 ECO there
 and was stopped.
+
+Run U
+-----
+
+Run U (``release.rst``) built the 1.3 ECO on its own 1.2 final database at
+commit bddce87, 8 threads. The first build, beside the 1.2 sign-off, was
+killed for memory during detailed routing; ``make handoff`` built it again
+alone. From that ECO log::
+
+    eco: 3 of 11 cone cells copied, the rest found in the database
+    eco: u_mbist.start_pin_seen_q$_SDFF_PP0_/D moved from _032656_ to eco_bist_start__032558_
+    eco: 5 cells left without loads removed
+    after the cone copy: setup WNS 16.8 ps, TNS 0.0 ps
+    [INFO RSZ-0032] Inserted 1 hold buffers.
+    eco: 4 cells added, 5 removed, 0 moved or resized
+    eco: 10 nets to route again, and 153 that touch a pin on a gcell line or in two gcells
+    eco: 0 violations after detailed route
+    bist: eco took 1321.03 s
+
+The five flops keep their 1.2 names (``$_SDFF_PP0_``); equivalence matches
+them to the resynthesized netlist's and passed 6 of 6. The removed cells are
+the five reset gates that the configuration's ``[frozen]`` table lists.
+
+Sign-off figures, 1.2 (run U's 1.2 sign-off, equal to run T's) against 1.3
+(``make signoff-1.3`` by hand in run U):
+
+=========================== ================ ================
+Figure                      1.2              1.3
+=========================== ================ ================
+Setup, SS (estimate)        +17.2 ps         +15.0 ps
+Hold, FF (estimate)         +5.1 ps          +5.1 ps
+Power, workload (estimate)  81.67 mW         81.67 mW
+Macros (estimate)           47.89 mW         47.89 mW
+Static IR drop              1.19%            1.19%
+Cells added / removed       29 / 18          4 / 5
+Nets rerouted               184              70
+Synthesized cells           86,564           86,580
+Mutants                     27/30, 17/20     26/30, 20/20
+=========================== ================ ================
+
+The setup slack fell by 2.2 ps; the path that sets the 1.3 worst slack was
+not read. The 1.3 sign-off passed every check but the record, which failed
+on partial rows that the killed make's sign-off had written
+(``release.rst``); the flow's own timing reports of the 1.3 database
+(``make bist-reports``) were not made in run U.

@@ -359,3 +359,65 @@ hand; it has not run whole. From run T's step times its critical path
 reports, the 1.2 sign-off) is about 4 h 1 min (1 h 40, 40, 64 and 37 min).
 
 Release 1.2 is commit 33d02b4 and run T.
+
+Release 1.3
+~~~~~~~~~~~
+
+Run U is the release run of 1.3, on a machine new to the project, with
+``build/`` a link to a new, empty folder. It did not run whole.
+
+- A clean clone of commit b2625d0 started ``make signoff`` at 04:38:02.
+  The 1.0.1 stages ran beside a development build of the same stages
+  (byte-identical final database and netlist) and beside a trial of the 1.3
+  ECO on that build's 1.0.1 database. The trial's detailed route and run
+  U's 1.1 ECO route were in memory together (about 20 GB each, beside the
+  1.0.1 sign-off), and the 1.1 ECO was killed (Error 137). The trial also
+  found a fault in the 1.3 ECO script (``eco_bist_start.rst``), which
+  commit bddce87 mends. The make was stopped at 07:07.
+- At 07:08:01 ``make signoff`` started again in the same clone, moved to
+  bddce87, and the same build folder. It found the 1.0.1 stages' inputs
+  unchanged and rebuilt nothing of them. It ended at 10:06:15 (2 h 58 min).
+  The 1.3 ECO build, whose detailed route ran beside the 1.2 sign-off, was
+  killed for memory again, so the 1.3 sign-off found no database. ``make
+  handoff``, the last step, then built the 1.3 ECO alone.
+- ``make signoff-1.3`` ran by hand on the same clone and folder from
+  10:23:08. Its ``signoff run`` passed 29 checks and failed the record: the
+  killed make's 1.3 sign-off, with no database, had recorded five bench and
+  size figures, so this one compared instead of recording and found 12
+  figures missing. The own checks then passed 7 of 7, and 24 of 24 gated
+  pins toggle as their enables (10:56:47).
+- ``signoff run signoff/dptun_rx_bist_start.toml -j 12 --record`` then ran
+  by hand on the same database from 10:53:02, with the partial rows taken
+  out, to record the 1.3 figures (it had not ended at this commit).
+
+Since then ``make signoff`` runs no sign-off beside a detailed route
+(commit 98a70a5); that form has not run.
+
+Verdicts::
+
+    SIGNOFF PASS dptun_rx: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS dptun_rx_ahb_error: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS dptun_rx_sram_clock_gate: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    gate_activity: 24 of 24 gated pins toggle as their enables
+    signoff: release 1.0 passed
+    signoff: release 1.1 passed
+    signoff: release 1.2 passed
+    signoff: release 1.3 failed
+    signoff: step bist-final failed
+    SIGNOFF FAIL dptun_rx_bist_start (not signed off): 29 passed; failed: record; not applicable: antenna, rebuilt, levels, faults
+
+Own checks passed 7 of 7 on the 1.0.1, 1.1 and 1.2 databases. Records were
+19 of 19 for the three earlier configurations, and their figures equal run
+T's: setup +16.1, +17.9 and +17.2 ps at SS, hold +5.1 ps at FF, power
+156.28, 156.28 and 81.67 mW. The 1.3 figures: setup +15.0 ps at SS and
+hold +5.1 ps at FF (estimates), 81.67 mW with the macros at 47.89 mW
+(estimates), IR drop 1.19%, 4 cells added, 5 removed, 0 moved, 70 nets
+rerouted, mutants 26 of 30 and 20 of 20, frozen 7 of 7, equiv 6 of 6. The
+rule of commit b2625d0 that a configuration with no rows records its
+figures let a failed sign-off write partial rows; that is a miss of the
+rule, and the rows of ``runs/signoff.csv`` for 1.3 come from the by-hand
+``--record`` run.
+Step times in the second make (s): 1.0.1 final reports 771, hand-off 541,
+1.1 ECO build 1,848, 1.0.1 sign-off 1,781, 1.1 hand-off 499, 1.2 ECO build
+3,585, 1.1 sign-off 1,941, 1.2 hand-off 514, 1.2 sign-off 1,953, 1.3 ECO
+build inside the hand-off 2,023 with the hand-off.

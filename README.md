@@ -40,9 +40,16 @@ order that `make signoff` now follows (see Release 1.2 below). `signoff run
 --release` was not run on 1.2, and would fail its mutant check, where only
 the held bench counts.
 
+Release 1.3 stops a core reset from starting a BIST pass, as a logic ECO on
+the 1.2 database. Run U built 1.0.1, 1.1, 1.2 and 1.3 from an empty build
+folder: SIGNOFF PASS for 1.0.1, 1.1 and 1.2 with every own check; the 1.3
+ECO route was killed for memory inside `make signoff`, and the 1.3
+sign-off, run by hand after `make handoff` had built it, passed 29 checks
+and failed only the record (see Release 1.3 below).
+
 The RTL was frozen at commit 4d84e5c and changed for 1.0.1 only as listed
-under Release 1.0.1. Release 1.1 changes it only through the patches in
-`eco/ahb_error/`. The outline is fixed at a core of 182.736 x 274.320 um in
+under Release 1.0.1. Releases 1.1, 1.2 and 1.3 change it only through the patches in
+`eco/ahb_error/`, `eco/sram_clock_gate/` and `eco/bist_start/`. The outline is fixed at a core of 182.736 x 274.320 um in
 a die of 187.056 x 278.640 um.
 
 Figures name the commit and the run (`runs/runs.rst`). Figures that rest on
@@ -237,6 +244,43 @@ Open in 1.2: the clock arrival of three macro clock pins moved more than
 wrappers and the top, and the mutant bars by the held bench alone, which
 bind at `signoff run --release` (83.3% and 60.0%); `make signoff` in its
 present form has not run whole.
+
+## Release 1.3
+
+Release 1.3 stops a core reset from starting a BIST pass. With `mbist_en`
+and `mbist_start` held high across a core reset, 1.2 ran a second pass
+2,572 cycles after the release, because the start pin's synchronizer and
+its edge flop were both reset to 0. In 1.3 the synchronizer is not reset
+and the edge flop resets to 1, so a pass needs a rising edge of the pin seen
+after the pin has been low (the plan, Release 1.3). It is a logic ECO on the
+1.2 final database: `eco/bist_start/` holds the RTL, bench and unit patches
+and the ECO script, and its sign-off configuration is
+`signoff/dptun_rx_bist_start.toml`. The bench patch's new test and the unit
+patch's fail on the 1.2 sources and pass on 1.3's (`runs/eco_bist_start.rst`).
+`make handoff` writes the 1.3 views.
+
+Run U (`runs/release.rst`) built every stage from an empty build folder in
+two `make signoff` invocations and a hand-run 1.3 sign-off: the first was
+stopped after a side trial's route and its own 1.1 route ran out of memory
+together, the second (commit bddce87) passed 1.0.1, 1.1 and 1.2 but lost the
+1.3 ECO's route to memory beside the 1.2 sign-off, and `make signoff-1.3`
+then ran by hand after `make handoff` had built the 1.3 ECO alone. `make
+signoff` now keeps sign-offs away from routes (98a70a5); that form has not
+run whole.
+
+| Target | Specification | Measured | Commit, run | State |
+|---|---|---|---|---|
+| No pass from a reset | no reset starts a pass; the next rising edge does | bench `test_bist_reset` and `mbist_tb` fail on 1.2 (a pass 2,572 cycles after the release) and pass on 1.3 | b2625d0, scratch builds; bddce87, run U | met |
+| Sign-off of 1.3 | SIGNOFF PASS and the own checks | 29 checks passed, own checks 7 of 7, 24 of 24 gated pins; the record failed: a failed sign-off of the killed make had written partial rows (`runs/release.rst`); a `--record` rerun had not ended at this commit | bddce87, run U (`make signoff-1.3` by hand) | open until the record passes |
+| `make signoff` of all four | SIGNOFF PASS and own checks on 1.0.1, 1.1, 1.2 and 1.3 in one run | 1.0.1, 1.1, 1.2 passed (29, 30, 30; records 19 of 19; own checks 7 of 7 each); 1.3 ECO killed for memory, then built and signed off by hand | bddce87, run U | open: no whole unaided run |
+| Size of the change | added at most 12, removed at most 12, moved 0, rerouted at most 300 | 4 added (3 cone cells, 1 hold buffer), 5 removed (the reset gates), 0 moved, 70 nets rerouted | bddce87, run U | met |
+| Setup SS; hold FF | own margins +10 and +5 ps | setup +15.0 ps at SS, hold +5.1 ps at FF (estimates) | bddce87, run U | met, with the own margins |
+| Workload power | the 1.2 goals, at most 83.0 and 48.5 mW | 81.67 mW, macros 47.89 mW (estimates); IR drop 1.19% | bddce87, run U | met |
+| Mutants | 85% of 30, 70% of 20 | 26 of 30 (86.7%) and 20 of 20 by the design's own bench | b2625d0, `make bist-test`; bddce87, run U | met, also by the design's own bench alone |
+| CI | under 20 minutes | 7 of 7 steps in 18 min 5 s at 4 jobs, niced, beside run U | 26bc83d, local `.ci/run` with an empty HOME | met |
+
+Open in 1.3: `make signoff` has not run whole in any form since 1.1; the
+four mutant survivors (`runs/eco_bist_start.rst`); 1.2's open items stand.
 
 ## Known limits
 
