@@ -84,13 +84,17 @@ signoff:
 # Sign-off and own checks of one release, its verdict in the status folder:
 # passed only with SIGNOFF PASS (an open item exits 0) and every own check.
 # The first sign-off of a configuration with no rows in runs/signoff.csv
-# records its figures (--record), to be committed; later ones compare.
+# records its figures (--record), to be committed; later ones compare. A
+# recording sign-off that does not pass leaves the file as it was, since in
+# run U a failed one wrote partial rows that the next one then compared.
 define release_signoff
 	@mkdir -p $(SIGNOFF_STATUS)
 	@status=0; set -o pipefail; record=; \
 	grep -q "^$$(basename $(1) .toml)," runs/signoff.csv || record=--record; \
+	cp runs/signoff.csv $(2).csv.before; \
 	signoff run $(1) -j $(SIGNOFF_JOBS) $$record --out $(2) 2>&1 | tee $(2).log || status=1; \
 	tail -n 1 $(2).log | grep -q '^SIGNOFF PASS' || status=1; \
+	if [ -n "$$record" ] && [ $$status -ne 0 ]; then cp $(2).csv.before runs/signoff.csv; fi; \
 	bash scripts/own_checks.sh $(3) $(4) || status=1; \
 	$(if $(6),$(6) || status=1;) \
 	if [ $$status -eq 0 ]; then echo passed; else echo failed; fi > $(SIGNOFF_STATUS)/$(5)
