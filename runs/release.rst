@@ -388,7 +388,7 @@ Run U is the release run of 1.3, on a machine new to the project, with
   pins toggle as their enables (10:56:47).
 - ``signoff run signoff/dptun_rx_bist_start.toml -j 12 --record`` then ran
   by hand on the same database from 10:53:02, with the partial rows taken
-  out, to record the 1.3 figures (it had not ended at this commit).
+  out, to record the 1.3 figures (SIGNOFF PASS dptun_rx_bist_start: 29 passed; not applicable: antenna, rebuilt, levels, faults, record; 17 figures written, ended 11:11:36).
 
 Since then ``make signoff`` runs no sign-off beside a detailed route
 (commit 98a70a5); that form has not run.

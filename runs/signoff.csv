@@ -50,3 +50,20 @@ dptun_rx_sram_clock_gate,setup_slack_ns,0.017193
 dptun_rx_sram_clock_gate,synth_cells,86564
 dptun_rx_sram_clock_gate,timed_endpoints,143292
 dptun_rx_sram_clock_gate,wire_length_um,696515
+dptun_rx_bist_start,bench_bist_cycles,2571
+dptun_rx_bist_start,bench_egress_peak_bits_per_cycle,128
+dptun_rx_bist_start,bench_first_bytes_latency_cycles,10
+dptun_rx_bist_start,bench_lane_bits_per_cycle,96
+dptun_rx_bist_start,cell_area_um2,16736.3
+dptun_rx_bist_start,core_area_um2,50128.1
+dptun_rx_bist_start,die_area_um2,52121.3
+dptun_rx_bist_start,excepted_endpoints,9139
+dptun_rx_bist_start,exceptions,17
+dptun_rx_bist_start,hold_slack_ns,0.005078
+dptun_rx_bist_start,max_delays_ns,12.6
+dptun_rx_bist_start,period_ns,0.8
+dptun_rx_bist_start,power_mw,81.6702
+dptun_rx_bist_start,setup_slack_ns,0.014961
+dptun_rx_bist_start,synth_cells,86580
+dptun_rx_bist_start,timed_endpoints,143290
+dptun_rx_bist_start,wire_length_um,696529

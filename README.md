@@ -45,7 +45,7 @@ the 1.2 database. Run U built 1.0.1, 1.1, 1.2 and 1.3 from an empty build
 folder: SIGNOFF PASS for 1.0.1, 1.1 and 1.2 with every own check; the 1.3
 ECO route was killed for memory inside `make signoff`, and the 1.3
 sign-off, run by hand after `make handoff` had built it, passed 29 checks
-and failed only the record (see Release 1.3 below).
+and failed only the record on partial rows; `signoff run --record` by hand on the same database then gave SIGNOFF PASS, 29 passed (see Release 1.3 below).
 
 The RTL was frozen at commit 4d84e5c and changed for 1.0.1 only as listed
 under Release 1.0.1. Releases 1.1, 1.2 and 1.3 change it only through the patches in
@@ -271,7 +271,7 @@ run whole.
 | Target | Specification | Measured | Commit, run | State |
 |---|---|---|---|---|
 | No pass from a reset | no reset starts a pass; the next rising edge does | bench `test_bist_reset` and `mbist_tb` fail on 1.2 (a pass 2,572 cycles after the release) and pass on 1.3 | b2625d0, scratch builds; bddce87, run U | met |
-| Sign-off of 1.3 | SIGNOFF PASS and the own checks | 29 checks passed, own checks 7 of 7, 24 of 24 gated pins; the record failed: a failed sign-off of the killed make had written partial rows (`runs/release.rst`); a `--record` rerun had not ended at this commit | bddce87, run U (`make signoff-1.3` by hand) | open until the record passes |
+| Sign-off of 1.3 | SIGNOFF PASS and the own checks | 29 checks passed, own checks 7 of 7, 24 of 24 gated pins; the record failed: a failed sign-off of the killed make had written partial rows (`runs/release.rst`); `signoff run --record` by hand on the same database: SIGNOFF PASS, 29 passed, record written (17 figures, committed in `runs/signoff.csv`) | bddce87, run U (by hand) | met, but by hand |
 | `make signoff` of all four | SIGNOFF PASS and own checks on 1.0.1, 1.1, 1.2 and 1.3 in one run | 1.0.1, 1.1, 1.2 passed (29, 30, 30; records 19 of 19; own checks 7 of 7 each); 1.3 ECO killed for memory, then built and signed off by hand | bddce87, run U | open: no whole unaided run |
 | Size of the change | added at most 12, removed at most 12, moved 0, rerouted at most 300 | 4 added (3 cone cells, 1 hold buffer), 5 removed (the reset gates), 0 moved, 70 nets rerouted | bddce87, run U | met |
 | Setup SS; hold FF | own margins +10 and +5 ps | setup +15.0 ps at SS, hold +5.1 ps at FF (estimates) | bddce87, run U | met, with the own margins |
