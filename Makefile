@@ -72,8 +72,10 @@ handoff-1.2: gate-handoff
 # finished release's hand-off runs beside the next ECO build, and the
 # sign-offs, at SIGNOFF_JOBS threads, follow one another after the last ECO,
 # never beside a route, for memory. Each step runs even when an earlier one
-# fails, and make fails at the end.
-SIGNOFF_JOBS ?= 7
+# fails, and make fails at the end. With no route beside them the sign-offs
+# take 12 jobs: run U's 1.3 sign-off alone at 12 took 18.5 minutes, its
+# sign-offs at 7 beside other steps 27 to 33.
+SIGNOFF_JOBS ?= 12
 SIGNOFF_STATUS := build/signoff/status
 
 signoff:
