@@ -120,8 +120,23 @@ Synthesized cells           86,564           86,580
 Mutants                     27/30, 17/20     26/30, 20/20
 =========================== ================ ================
 
-The setup slack fell by 2.2 ps; the path that sets the 1.3 worst slack was
-not read. The 1.3 sign-off passed every check but the record, which failed
+The setup slack fell by 2.2 ps, and the data path did not change. In the
+slow func report of each sign-off (``timing/func/SS/setup.rpt``) the worst
+clk_core path is the same in 1.2 and 1.3: ``sdp_ready`` through
+``input573``, ``_117071_``, ``hold7248``, ``_139023_``, ``_139024_`` and
+``hold18069`` to ``u_sdp_egress.skid_valid_q$_SDFFE_PP0P_/D``, with the same
+cells and each stage's delay equal to 0.1 ps, and the same capture clock
+(1.1858 ns). What moved is the input's launch: the input delay counts from
+a reference pin, since port budgets count from the mean clock arrival at
+the registers (``constraints/common.sdc``, ``at_mean_arrival``): the clk_core
+sink whose arrival is nearest to the mean (``reference`` and ``sink`` rows of
+``timing/func/SS/sta.tsv``). In 1.2 that
+was ``u_audio.held_data[34]$_DFFE_PP_/CLK`` (420.444 ps at the reference
+corner) and in 1.3 ``u_merge.g_buf[3].entry_q[81]$_DFF_P_/CLK`` (420.459 ps);
+the two differ by 0.02 ps there, but at SS the second's clock arrives at
+451.0 ps against the first's 448.7 ps, so the input delay starts 2.3 ps later
+and the slack is 2.2 ps less. Which of the two is nearest turned on the
+ECO's rerouting; neither sink is in the ECO's cone. The 1.3 sign-off passed every check but the record, which failed
 on partial rows that the killed make's sign-off had written
 (``release.rst``); the flow's own timing reports of the 1.3 database
 (``make bist-reports``) were not made in run U.
