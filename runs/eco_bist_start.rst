@@ -140,3 +140,26 @@ ECO's rerouting; neither sink is in the ECO's cone. The 1.3 sign-off passed ever
 on partial rows that the killed make's sign-off had written
 (``release.rst``); the flow's own timing reports of the 1.3 database
 (``make bist-reports``) were not made in run U.
+
+Run V
+-----
+
+Run V (``release.rst``) was a whole ``make signoff`` from an empty build
+folder at commit d79d5a9. Its 1.0.1 and 1.3 final databases write the same
+DEF and route guides as run U's (``scripts/db_compare.sh``). The flow's own
+timing reports (``make bist-reports``, inside ``make bist-final``) of 1.2
+and 1.3, worst slack in ps on the extracted wires:
+
+========== ========= ============== ============== ============== ==============
+Mode       Corner    Setup, 1.2     Setup, 1.3     Hold, 1.2      Hold, 1.3
+========== ========= ============== ============== ============== ==============
+func       slow      +17.2          +15.0          +16.5          +16.5
+func       fast      +168.2         +168.2         +5.1           +5.1
+bist       slow      +17.2          +15.0          +16.5          +16.5
+bist       fast      +168.2         +168.2         +5.1           +5.1
+shift      slow      +4,519.2       +4,519.0       +28.9          +28.9
+shift      fast      +4,699.1       +4,699.3       +8.5           +8.2
+========== ========= ============== ============== ============== ==============
+
+The flow reads the same setup slack at SS as sign-off (+15.0 ps), and no
+mode or corner fails; shift hold at FF fell by 0.3 ps.
