@@ -522,7 +522,7 @@ Release     Commit         Release run                      Views
 1.0.1       b832bcc        run R                            ``make handoff-1.0``
 1.1         7af7073        run S                            ``make handoff-1.1``
 1.2         33d02b4        run T                            ``make handoff-1.2``
-1.3         bddce87        run U (sign-off by hand)         ``make handoff``
+1.3         d79d5a9        run V                            ``make handoff``
 =========== ============== ================================ ============
 
 Release 1.3
@@ -539,10 +539,10 @@ For test, a core reset with ``mbist_en`` and ``mbist_start`` held high
 starts no pass. After a reset, lower ``mbist_start`` and raise it again to
 start one. In releases 1.0.1 to 1.2 such a reset starts a pass when it ends
 and overwrites every macro. A pin-started pass still takes 2,571
-``clk_core`` cycles (run U, bench, test=bist).
+``clk_core`` cycles (run V, bench, test=bist).
 
 For chip timing and power, the block is 1.2 but for these cells: worst setup
 slack +15.0 ps at SS, worst hold slack +5.1 ps at FF, and 81.7 mW on the
-workload (run U, 1.3 sign-off, estimates on the typical-only SRAM views). Use the 1.3 netlist, SPEF, scan
+workload (run V, 1.3 sign-off, estimates on the typical-only SRAM views). Use the 1.3 netlist, SPEF, scan
 description and timing views from ``make handoff`` together with the 1.3
 GDS.

@@ -391,7 +391,7 @@ Run U is the release run of 1.3, on a machine new to the project, with
   out, to record the 1.3 figures (SIGNOFF PASS dptun_rx_bist_start: 29 passed; not applicable: antenna, rebuilt, levels, faults, record; 17 figures written, ended 11:11:36).
 
 Since then ``make signoff`` runs no sign-off beside a detailed route
-(commit 98a70a5); that form has not run.
+(commit 98a70a5); run V below is its first whole run.
 
 Verdicts::
 
@@ -421,3 +421,37 @@ Step times in the second make (s): 1.0.1 final reports 771, hand-off 541,
 1.1 ECO build 1,848, 1.0.1 sign-off 1,781, 1.1 hand-off 499, 1.2 ECO build
 3,585, 1.1 sign-off 1,941, 1.2 hand-off 514, 1.2 sign-off 1,953, 1.3 ECO
 build inside the hand-off 2,023 with the hand-off.
+
+Run V is the release run of 1.3: a clean clone of commit d79d5a9, with
+``build/`` a link to a new, empty folder, ran ``make signoff`` whole from
+14:58:53 to 21:17:19 (6 h 18 min). Beside it ran only single-thread reads of
+run U's databases (two ``db_compare.sh`` runs and two short odb sessions)
+and a memory log sampled every 30 s. No step was run by hand,
+and every step passed. Peak memory was 25.7 GB used, with the 1.0.1
+sign-off (12 jobs) beside the 1.3 hand-off; each detailed route took about
+21 GB alone.
+
+Verdicts::
+
+    SIGNOFF PASS dptun_rx: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS dptun_rx_ahb_error: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS dptun_rx_sram_clock_gate: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    gate_activity: 24 of 24 gated pins toggle as their enables
+    SIGNOFF PASS dptun_rx_bist_start: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    gate_activity: 24 of 24 gated pins toggle as their enables
+    signoff: release 1.0 passed
+    signoff: release 1.1 passed
+    signoff: release 1.2 passed
+    signoff: release 1.3 passed
+    make signoff took 22706 s
+
+Records were 19 of 19 for each of the four configurations, against the
+rows in ``runs/signoff.csv``, and own checks passed 7 of 7 on each
+database. The figures equal run U's: setup +16.1, +17.9, +17.2 and
++15.0 ps at SS, hold +5.1 ps at FF, power 156.28, 156.28, 81.67 and
+81.67 mW (estimates). ``scripts/db_compare.sh`` found run V's 1.0.1 and 1.3
+final databases to write the same DEF and route guides as run U's.
+Step times (s): 1.0.1 final 7,334, hand-off 623; 1.1 ECO build 2,323,
+hand-off 597; 1.2 ECO build 4,104, hand-off 580; 1.3 ECO build 2,375,
+hand-off 671; sign-offs 1,647, 1,672, 1,646 and 1,605.
+

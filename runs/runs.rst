@@ -365,3 +365,16 @@ typical-only timing view are estimates.
        records 19 of 19, own checks 7 of 7 each; 1.3 ECO routes killed for
        memory twice; 1.3 sign-off 29 passed, record failed on partial rows;
        4 cells added, 5 removed, 70 nets rerouted
+   * - run V
+     - d79d5a9
+     - ``make signoff`` from an empty build folder, 8 threads, sign-offs
+       at 12 jobs (release run of 1.3), unaided
+     - +16.1 (1.0.1), +17.9 (1.1), +17.2 (1.2), +15.0 (1.3), sign-off, SS
+     - 0
+     - +5.1 (FF)
+     - 0
+     - 0
+     - 16,726 to 16,736
+     - ``release.rst``, ``eco_bist_start.rst``: SIGNOFF PASS 29, 30, 30
+       and 30, records 19 of 19 on each, own checks 7 of 7
+       each, 24 of 24 gated pins; 6 h 18 min

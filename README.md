@@ -40,12 +40,14 @@ order that `make signoff` now follows (see Release 1.2 below). `signoff run
 --release` was not run on 1.2, and would fail its mutant check, where only
 the held bench counts.
 
-Release 1.3 stops a core reset from starting a BIST pass, as a logic ECO on
-the 1.2 database. Run U built 1.0.1, 1.1, 1.2 and 1.3 from an empty build
-folder: SIGNOFF PASS for 1.0.1, 1.1 and 1.2 with every own check; the 1.3
-ECO route was killed for memory inside `make signoff`, and the 1.3
-sign-off, run by hand after `make handoff` had built it, passed 29 checks
-and failed only the record on partial rows; `signoff run --record` by hand on the same database then gave SIGNOFF PASS, 29 passed (see Release 1.3 below).
+Release 1.3 is commit d79d5a9. It stops a core reset from starting a BIST
+pass, as a logic ECO on the 1.2 database. Its release run, run V, was a
+clean `make signoff` from an empty build folder, unaided: it built 1.0.1,
+1.1, 1.2 and 1.3 and gave SIGNOFF PASS for all four configurations (29, 30,
+30 and 30 checks passed), with every own check, in 6 h 18 min
+(`runs/release.rst`). Its 1.0.1 and 1.3 final databases write the same DEF
+and route guides as those of run U, the earlier run that first built 1.3
+(see Release 1.3 below).
 
 The RTL was frozen at commit 4d84e5c and changed for 1.0.1 only as listed
 under Release 1.0.1. Releases 1.1, 1.2 and 1.3 change it only through the patches in
@@ -265,22 +267,25 @@ stopped after a side trial's route and its own 1.1 route ran out of memory
 together, the second (commit bddce87) passed 1.0.1, 1.1 and 1.2 but lost the
 1.3 ECO's route to memory beside the 1.2 sign-off, and `make signoff-1.3`
 then ran by hand after `make handoff` had built the 1.3 ECO alone. `make
-signoff` now keeps sign-offs away from routes (98a70a5); that form has not
-run whole.
+signoff` now keeps sign-offs away from routes (98a70a5) and gives them 12
+jobs (d79d5a9). Run V, a clean clone of d79d5a9 with `build/` a link to an
+empty folder, ran `make signoff` whole from 14:58:53 to 21:17:19: every step
+passed, and no step was run by hand. Its peak memory was 25.7 GB, with the
+1.0.1 sign-off beside the 1.3 hand-off.
 
 | Target | Specification | Measured | Commit, run | State |
 |---|---|---|---|---|
 | No pass from a reset | no reset starts a pass; the next rising edge does | bench `test_bist_reset` and `mbist_tb` fail on 1.2 (a pass 2,572 cycles after the release) and pass on 1.3 | b2625d0, scratch builds; bddce87, run U | met |
-| Sign-off of 1.3 | SIGNOFF PASS and the own checks | 29 checks passed, own checks 7 of 7, 24 of 24 gated pins; the record failed: a failed sign-off of the killed make had written partial rows (`runs/release.rst`); `signoff run --record` by hand on the same database: SIGNOFF PASS, 29 passed, record written (17 figures, committed in `runs/signoff.csv`) | bddce87, run U (by hand) | met, but by hand |
-| `make signoff` of all four | SIGNOFF PASS and own checks on 1.0.1, 1.1, 1.2 and 1.3 in one run | 1.0.1, 1.1, 1.2 passed (29, 30, 30; records 19 of 19; own checks 7 of 7 each); 1.3 ECO killed for memory, then built and signed off by hand | bddce87, run U | open: no whole unaided run |
-| Size of the change | added at most 12, removed at most 12, moved 0, rerouted at most 300 | 4 added (3 cone cells, 1 hold buffer), 5 removed (the reset gates), 0 moved, 70 nets rerouted | bddce87, run U | met |
-| Setup SS; hold FF | own margins +10 and +5 ps | setup +15.0 ps at SS, hold +5.1 ps at FF (estimates) | bddce87, run U | met, with the own margins |
-| Workload power | the 1.2 goals, at most 83.0 and 48.5 mW | 81.67 mW, macros 47.89 mW (estimates); IR drop 1.19% | bddce87, run U | met |
-| Mutants | 85% of 30, 70% of 20 | 26 of 30 (86.7%) and 20 of 20 by the design's own bench | b2625d0, `make bist-test`; bddce87, run U | met, also by the design's own bench alone |
+| Sign-off of 1.3 | SIGNOFF PASS and the own checks | SIGNOFF PASS, 30 passed (the record now passes), record 19 of 19 against the figures of run U's `signoff run --record` (`runs/signoff.csv`); own checks 7 of 7, 24 of 24 gated pins | d79d5a9, run V | met |
+| `make signoff` of all four | SIGNOFF PASS and own checks on 1.0.1, 1.1, 1.2 and 1.3 in one run | SIGNOFF PASS 29, 30, 30 and 30 passed; records 19 of 19 on the first three, 19 of 19 on 1.3; own checks 7 of 7 on each, 24 of 24 gated pins on 1.2 and 1.3; 6 h 18 min, unaided | d79d5a9, run V | met |
+| Size of the change | added at most 12, removed at most 12, moved 0, rerouted at most 300 | 4 added (3 cone cells, 1 hold buffer), 5 removed (the reset gates), 0 moved, 70 nets rerouted | d79d5a9, run V | met |
+| Setup SS; hold FF | own margins +10 and +5 ps | setup +15.0 ps at SS, hold +5.1 ps at FF (estimates); the worst path is 1.2's, and its 2.2 ps less come from the input budget's reference pin (`runs/eco_bist_start.rst`) | d79d5a9, run V | met, with the own margins |
+| Workload power | the 1.2 goals, at most 83.0 and 48.5 mW | 81.67 mW, macros 47.89 mW (estimates); IR drop 1.19% | d79d5a9, run V | met |
+| Mutants | 85% of 30, 70% of 20 | 26 of 30 (86.7%) and 20 of 20 by the design's own bench | b2625d0, `make bist-test`; d79d5a9, run V | met, also by the design's own bench alone |
 | CI | under 20 minutes | 7 of 7 steps in 18 min 5 s at 4 jobs, niced, beside run U | 26bc83d, local `.ci/run` with an empty HOME | met |
 
-Open in 1.3: `make signoff` has not run whole in any form since 1.1; the
-four mutant survivors (`runs/eco_bist_start.rst`); 1.2's open items stand.
+Open in 1.3: the four mutant survivors (`runs/eco_bist_start.rst`); 1.2's
+open items stand. `signoff run --release` was not run on 1.3.
 
 ## Known limits
 
